@@ -161,8 +161,9 @@ overhead must stay within 1,077 cycles. The design spends it on the fill
 completion and layer start (about 30 cycles), the weight prefetch before the
 first step (8 cycles), round changes (none, since rounds are queued) and the
 drain from the last step to the last result beat (about 20 cycles), about 60
-cycles in all, which gives about 117.3 MACs a cycle with the stream sources
-and the result sink never stalling. The weights of the layer stream in during
+cycles in all. The layer then takes about 29,754 cycles, which is 118.9 MACs
+a cycle with the stream sources and the result sink never stalling (the
+reference model's figure, ``python3 model/dce_model.py workload``). The weights of the layer stream in during
 the fill. The testbench's workload run prints ``FIGURE macs_per_cycle``.
 
 Arbitration loop

@@ -1,0 +1,158 @@
+Design review
+=============
+
+The plan was reviewed against the requirements by working concrete cases
+through it. Each finding below gives the failing case, its severity, the fix
+now in the specification and the test or run that covers it. Rows DR-1 to
+DR-11 come from the review of the first plan, and rows SR-1 to SR-4 from a
+second review of the plan that read it without running anything.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR-1
+     - The slab limit was stated in voxels, but a bank holds one parity
+       class. An 11 x 11 x 8 slab puts 144 words of one class into a
+       128-word half, and odd extents make the classes unequal, so the
+       generators leave lockstep.
+     - serious
+     - Extents are even, from 2 to 32, and (X/2)(Y/2)(Z/2) is at most 256
+       words a bank, or 128 for a slab in one half. The register port
+       answers any other LOAD with ILLEGAL.
+     - Bench run test=limits: 128, 129, 256 and 257 words a bank in one
+       and both halves, an odd extent, extents 0 and 34.
+   * - DR-2
+     - res_tready falls during a last-tap sweep, and the grants in flight
+       deliver 8 to 12 more beats than a two-entry skid buffer holds.
+     - serious
+     - A result FIFO for each tile, deeper than the results that can
+       arrive after its stall is raised, and a registered stall bit for
+       each generator.
+     - Bench run test=backpressure: res_tready dropped in every cycle
+       position of a last-tap sweep, every result checked.
+   * - DR-3
+     - An overlapped fill and weight load had no descriptor of their own,
+       so the next slab was stored in the running layer's order and a
+       later layer's weights overwrote a waiting layer's half.
+     - serious
+     - Two layer slots, each with its descriptor, state and halves. The
+       streams serve the oldest LOADING slot with its own descriptor and
+       keep tready low until the half they write is free.
+     - Bench run test=overlap: back-to-back layers of different dilation
+       with half slabs, the next two layers' fills and weights streamed
+       early.
+   * - DR-4
+     - After an odd number of commands, rst_core_n alone released the edge
+       detector with the synchronizer at 1, which started a layer nobody
+       gave. Other parities lost a command, and rst_cfg_n alone started
+       from a cleared shadow set.
+     - serious
+     - The edge detectors load their synchronizer's output in reset, each
+       domain's reset crosses and clears the other side of the handshake,
+       the port answers CORE_RESET while the core is in reset, and both
+       resets last at least 50 ns.
+     - Bench run test=reset_sweep: each reset alone and both together at
+       the minimum length in every cycle of the crossing, from odd and
+       even command counts and a random start state, then an access.
+   * - DR-5
+     - A synchronous reset missed registers behind a closed clock gate, so
+       the result buffer's valid flags survived a reset with res_tready
+       low.
+     - serious
+     - Every clock gate wrapper ORs the domain's synchronized reset into
+       its enable.
+     - Bench run test=core_reset (reset during a result burst stalled by
+       res_tready), and the four-state Icarus run, which starts with every
+       gate closed.
+   * - DR-6
+     - The functional ECO's 40 ps reserve was below two gate levels at SS,
+       and the grant also drives the bank address path.
+     - serious
+     - The ECO's win is registered a cycle early as a one-hot a bank, which
+       adds one gate level, and the base loop keeps at least 100 ps of
+       setup slack at SS at the generator and bank address registers.
+     - Run: the loop report (flow/loop_report.tcl) at placement and after
+       routing, for the plain, restructured and ECO forms.
+   * - DR-7
+     - With 4 output channels a schedule that changes pairs between rounds
+       needs 216 weight words a tile, more than a 128-word half.
+     - minor
+     - Each tile keeps one output pair for the layer, and round r gives
+       tiles 0 to 3 the classes r, r+4, (r+1) mod 4 and 4+((r+1) mod 4).
+     - Bench run test=workload checks every result and the result order.
+   * - DR-8
+     - An address registered at the end of cycle n is sampled by the macro
+       at the end of n+1, so its word appears in n+2, not n+1.
+     - minor
+     - The latency table: address register n+1, read and crossbar n+2, tile
+       input n+3, multiply n+4, within the limit of n+6.
+     - The reference model at cycle level, the bench's layer timing check,
+       and the loop report on the address registers.
+   * - DR-9
+     - A 10% derate on the typical-only SRAM views is below the kit's own
+       TT-to-SS cell slowdown of 1.40 to 1.49.
+     - minor
+     - The macros are derated by the kit's cell ratios (doc/timing.rst),
+       and figures that rest on them are marked as estimates.
+     - Run: SS timing of the read and crossbar stage with that derate.
+   * - DR-10
+     - With only MY mirroring, one pair of tiles had its activation pins 74
+       um or more from the crossbar.
+     - minor
+     - Tiles at MY, R0, R180 and MX, with the step pins on the tile's west
+       edge near its south end.
+     - CI floorplan check: pin sides and orientation of each instance.
+   * - DR-11
+     - 340 x 224 um is 1.518:1.
+     - minor
+     - 340 x 227 um as the first estimate, set again from the first
+       synthesis.
+     - The outline goal joins the limits at RTL freeze.
+   * - SR-1
+     - With one stall for all generators, the ECO revision can hang. At
+       dilation 2 a paused fill whose forced writes all fall in banks 0 to
+       3 costs generators 0 and 2 steps while 1 and 3 run ahead, their
+       results fill the FIFO, and the stall stops the tiles whose bytes
+       the next beat waits for.
+     - serious
+     - A result FIFO and a stall bit for each tile and generator, so a
+       full FIFO stops only the generator that is ahead.
+     - The pipeline model with per-generator stalls (deadlock check), and
+       the ECO revision's bench run with generators pushed out of step.
+   * - SR-2
+     - With a 4 x 4 x 4 slab a sweep lasts 8 cycles, in which the tile
+       reads four weight words for the next tap, while the next layer's
+       weights arrive back to back on the single-port weight buffer. If
+       writes win, taps start with old weights, and if reads win, writes
+       are lost.
+     - serious
+     - A four-entry weight write queue in the tile with a credit for each
+       entry in the loader, reads first, and every sweep padded to at
+       least 8 steps.
+     - Bench run test=overlap, with the next layer's weights streamed while
+       a layer with 8-step sweeps runs.
+   * - SR-3
+     - rst_core_n alone for 30 ns, after an odd number of commands, lets the
+       port clear its command toggle so late that the cleared value passes
+       the core's synchronizer after the core has left reset, which starts
+       a command nobody gave. It happens only at some clock phases.
+     - serious
+     - The minimum length of rst_core_n is five clk_cfg periods (50 ns),
+       which covers the port's capture, the clear, the core's synchronizer
+       and a late-resolving flop.
+     - Bench run test=reset_sweep over all phases of the crossing.
+   * - SR-4
+     - The port accepted a command at a clk_cfg edge at which the core was
+       already in reset but not yet seen to be, and acknowledged it, so the
+       command was lost.
+     - serious
+     - A command is acknowledged only after the core's answer has returned,
+       with the core's code. If the port sees the core reset first, it
+       finishes the access with CORE_RESET.
+     - Bench runs test=core_reset and test=reset_sweep.

@@ -1,0 +1,106 @@
+MODEL_BUILD := build/model
+MODEL_SOURCES := model/arbitration_messages.m model/arbitration_pipeline.m
+MODEL_THREADS := 4
+RUMUR := rumur
+MODEL_CC := cc
+
+MODEL_RUNS := messages_base messages_starve messages_eco \
+              pipeline_base pipeline_starve pipeline_eco
+MODEL_MUTANTS := messages_two_grants messages_lost_write messages_lost_zero \
+                 messages_stuck_fill pipeline_two_grants pipeline_early_upcoming \
+                 pipeline_wrong_register pipeline_lost_write pipeline_early_zero \
+                 pipeline_wrong_step pipeline_late_win
+MODEL_MISSES := messages_eco_read_wait messages_three_read_wait
+
+.PHONY: model model-mutants model-misses
+
+model: $(MODEL_RUNS:%=$(MODEL_BUILD)/%.ok)
+
+model-mutants: $(MODEL_MUTANTS:%=$(MODEL_BUILD)/%.ok)
+
+model-misses: $(MODEL_MISSES:%=$(MODEL_BUILD)/%.ok)
+
+# revisions and checks
+$(MODEL_BUILD)/messages_%.ok: MODEL_SOURCE = model/arbitration_messages.m
+$(MODEL_BUILD)/pipeline_%.ok: MODEL_SOURCE = model/arbitration_pipeline.m
+
+$(MODEL_BUILD)/messages_base.ok $(MODEL_BUILD)/pipeline_base.ok: MODEL_SET = ECO=false CHECK_FILL_WAIT=false CHECK_READ_WAIT=true
+$(MODEL_BUILD)/messages_starve.ok $(MODEL_BUILD)/pipeline_starve.ok: MODEL_SET = ECO=false CHECK_FILL_WAIT=true CHECK_READ_WAIT=true
+$(MODEL_BUILD)/messages_starve.ok $(MODEL_BUILD)/pipeline_starve.ok: MODEL_EXPECT = invariant "fill wait bounded" failed
+
+# One thread searches strictly by depth, so these runs print the shortest counterexample.
+$(MODEL_BUILD)/messages_starve.ok $(MODEL_BUILD)/pipeline_starve.ok: MODEL_THREADS = 1
+$(MODEL_MISSES:%=$(MODEL_BUILD)/%.ok): MODEL_THREADS = 1
+$(MODEL_BUILD)/pipeline_eco.ok: MODEL_SET = ECO=true CHECK_FILL_WAIT=true CHECK_READ_WAIT=true
+
+# The ECO lets a stalled generator lose to fill wins without bound, so the read bound is checked in model-misses.
+$(MODEL_BUILD)/messages_eco.ok: MODEL_SET = ECO=true CHECK_FILL_WAIT=true CHECK_READ_WAIT=false
+
+$(MODEL_BUILD)/messages_eco_read_wait.ok: MODEL_SET = ECO=true CHECK_FILL_WAIT=true CHECK_READ_WAIT=true
+$(MODEL_BUILD)/messages_three_read_wait.ok: MODEL_SET = GENERATORS=3 BANKS=1 WORDS=1 CHECK_READ_WAIT=true
+
+# deliberately broken models
+$(MODEL_BUILD)/messages_two_grants.ok: MODEL_EDIT = s/reply_fill(REFUSE, b);/reply_fill(GRANT, b);/
+$(MODEL_BUILD)/messages_two_grants.ok: MODEL_EXPECT = invariant "at most one grant per bank" failed
+$(MODEL_BUILD)/messages_lost_write.ok: MODEL_EDIT = s/memory := operation.data;/memory := memory;/
+$(MODEL_BUILD)/messages_lost_write.ok: MODEL_EXPECT = invariant "macro holds every landed write" failed
+$(MODEL_BUILD)/messages_lost_zero.ok: MODEL_EDIT = s/^    zero_stage := zero_issue;/    undefine zero_stage;/
+$(MODEL_BUILD)/messages_lost_zero.ok: MODEL_EXPECT = invariant "every issued step is on its way to the tile" failed
+$(MODEL_BUILD)/messages_stuck_fill.ok: MODEL_EDIT = /rule "fill reissues write"/{n;s/phase = PRESENT/false \& phase = PRESENT/}
+$(MODEL_BUILD)/messages_stuck_fill.ok: MODEL_EXPECT = deadlock
+$(MODEL_BUILD)/pipeline_two_grants.ok: MODEL_EDIT = s/pointer_next\[b\] := (winner + 1) % GENERATORS;/& grant[b][(winner + 1) % GENERATORS] := true;/
+$(MODEL_BUILD)/pipeline_two_grants.ok: MODEL_EXPECT = two grants on one bank in a cycle
+$(MODEL_BUILD)/pipeline_early_upcoming.ok: MODEL_EDIT = s/upcoming\[g\] := step_request(g, (counter\[g\] + 1) % STEPS);/upcoming[g] := step_request(g, counter[g]);/
+$(MODEL_BUILD)/pipeline_early_upcoming.ok: MODEL_EXPECT = invariant "restructured registers hold the current and next step" failed
+$(MODEL_BUILD)/pipeline_wrong_register.ok: MODEL_EDIT = s/restructured\[g\] := presented(g, current\[g\]);/restructured[g] := presented(g, upcoming[g]);/
+$(MODEL_BUILD)/pipeline_wrong_register.ok: MODEL_EXPECT = restructured loop grants differently
+$(MODEL_BUILD)/pipeline_lost_write.ok: MODEL_EDIT = s/memory := operation.data;/memory := memory;/
+$(MODEL_BUILD)/pipeline_lost_write.ok: MODEL_EXPECT = invariant "macro holds every landed write" failed
+$(MODEL_BUILD)/pipeline_early_zero.ok: MODEL_EDIT = s/zero_stage2 := zero_stage1;/zero_stage2 := zero_issue;/
+$(MODEL_BUILD)/pipeline_early_zero.ok: MODEL_EXPECT = invariant "every issued step is on its way to the tile" failed
+$(MODEL_BUILD)/pipeline_wrong_step.ok: MODEL_EDIT = s/macro_out\[b\].step := operation.step;/macro_out[b].step := (operation.step + 1) % STEPS;/
+$(MODEL_BUILD)/pipeline_wrong_step.ok: MODEL_EXPECT = step reaches its tile out of order
+$(MODEL_BUILD)/pipeline_late_win.ok: MODEL_SET = ECO=true CHECK_FILL_WAIT=true CHECK_READ_WAIT=true
+$(MODEL_BUILD)/pipeline_late_win.ok: MODEL_EDIT = s/fill.age = FILL_WIN_AGE - 1 then/fill.age = FILL_WIN_AGE then/
+$(MODEL_BUILD)/pipeline_late_win.ok: MODEL_EXPECT = invariant "fill wait bounded" failed
+
+# A run with MODEL_EXPECT must fail with that message; any other run must finish without error.
+$(MODEL_BUILD)/%.ok: $(MODEL_SOURCES) model/model.mk
+	@command -v $(RUMUR) > /dev/null || { echo "model: $(RUMUR) not found" >&2; exit 1; }
+	@command -v $(MODEL_CC) > /dev/null || { echo "model: $(MODEL_CC) not found" >&2; exit 1; }
+	@mkdir -p $(MODEL_BUILD)
+	@rm -f $@
+	@cp $(MODEL_SOURCE) $(MODEL_BUILD)/$*.m
+	@for setting in $(MODEL_SET); do \
+	  name=$${setting%%=*}; \
+	  value=$${setting#*=}; \
+	  sed -i "s/^  $$name: .*;/  $$name: $$value;/" $(MODEL_BUILD)/$*.m; \
+	  grep -q "^  $$name: $$value;" $(MODEL_BUILD)/$*.m || { echo "model: $*: no constant $$name" >&2; exit 1; }; \
+	done
+	@if [ -n '$(MODEL_EDIT)' ]; then \
+	  sed -i -e '$(MODEL_EDIT)' $(MODEL_BUILD)/$*.m; \
+	  if cmp -s $(MODEL_SOURCE) $(MODEL_BUILD)/$*.m; then echo "model: $*: edit did not apply" >&2; exit 1; fi; \
+	fi
+	$(RUMUR) --quiet --threads $(MODEL_THREADS) --output $(MODEL_BUILD)/$*.c $(MODEL_BUILD)/$*.m
+	$(MODEL_CC) -std=c11 -O2 -mcx16 -o $(MODEL_BUILD)/$* $(MODEL_BUILD)/$*.c -lpthread
+	@start=$$(date +%s); \
+	status=0; \
+	$(MODEL_BUILD)/$* > $(MODEL_BUILD)/$*.out 2>&1 || status=$$?; \
+	seconds=$$(( $$(date +%s) - start )); \
+	states=$$(sed -n 's/^[[:space:]]*\([0-9]*\) states, .*/\1/p' $(MODEL_BUILD)/$*.out | tail -n 1); \
+	if [ -z '$(MODEL_EXPECT)' ]; then \
+	  if [ $$status -ne 0 ] || ! grep -q 'No error found' $(MODEL_BUILD)/$*.out; then \
+	    grep -A 2 'error trace for the error' $(MODEL_BUILD)/$*.out >&2; \
+	    echo "model: $* FAILED, see $(MODEL_BUILD)/$*.out" >&2; \
+	    exit 1; \
+	  fi; \
+	  echo "model: $* passed, $$states states in $$seconds s"; \
+	else \
+	  if [ $$status -eq 0 ] || ! grep -qF '$(MODEL_EXPECT)' $(MODEL_BUILD)/$*.out; then \
+	    grep -A 2 'error trace for the error' $(MODEL_BUILD)/$*.out >&2; \
+	    echo 'model: $* did not fail with: $(MODEL_EXPECT)' >&2; \
+	    exit 1; \
+	  fi; \
+	  echo "model: $* failed as required, $$states states in $$seconds s"; \
+	fi
+	@touch $@

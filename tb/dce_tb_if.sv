@@ -1,0 +1,52 @@
+interface dce_tb_if;
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  // design ports
+  logic clk_core = 1'b0;
+  logic clk_cfg = 1'b0;
+  logic rst_core_n = 1'b0;
+  logic rst_cfg_n = 1'b0;
+  logic [127:0] act_tdata = '0;
+  logic act_tvalid = 1'b0;
+  logic act_tready;
+  logic act_tlast = 1'b0;
+  logic [63:0] wgt_tdata = '0;
+  logic wgt_tvalid = 1'b0;
+  logic wgt_tready;
+  logic wgt_tlast = 1'b0;
+  logic [63:0] res_tdata;
+  logic res_tvalid;
+  logic res_tready = 1'b0;
+  logic res_tlast;
+  logic cfg_req = 1'b0;
+  logic cfg_we = 1'b0;
+  logic [7:0] cfg_addr = '0;
+  logic [31:0] cfg_wdata = '0;
+  logic cfg_ack;
+  logic [31:0] cfg_rdata;
+  logic scan_en = 1'b0;
+  logic [12:0] scan_in = '0;
+  logic [12:0] scan_out;
+
+  // reset models: a two-flop synchronizer a domain, acting from the third edge
+  logic [1:0] core_sync = 2'b00;
+  logic core_reset_acted = 1'b1;
+  real core_edge_time = 0.0;
+  logic [1:0] cfg_sync = 2'b00;
+  logic cfg_reset_acted = 1'b1;
+  longint cfg_edge = 0;
+
+  always @(posedge clk_core) begin
+    core_reset_acted <= !core_sync[1];
+    core_sync <= {core_sync[0], rst_core_n};
+    core_edge_time <= $realtime;
+  end
+
+  always @(posedge clk_cfg) begin
+    cfg_reset_acted <= !cfg_sync[1];
+    cfg_sync <= {cfg_sync[0], rst_cfg_n};
+    cfg_edge <= cfg_edge + 1;
+  end
+
+endinterface

@@ -1,0 +1,92 @@
+{
+  "top": "dce_tile",
+  "files": [
+    "rtl/dce_pkg.sv",
+    "rtl/dce_sync2.sv",
+    "rtl/dce_clock_gate.sv",
+    "rtl/dce_tile.sv",
+    "rtl/dce_tile_compressor.sv",
+    "rtl/dce_tile_mac.sv",
+    "rtl/dce_tile_psum.sv",
+    "rtl/dce_tile_requant.sv",
+    "rtl/dce_tile_weights.sv",
+    "rtl/dce_sram_256x64.sv",
+    "rtl/dce_rf_128x64.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk_core",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "bench": {
+    "top": "hadar_dce_tb",
+    "files": [
+      "rtl/dce_bank.sv",
+      "rtl/dce_bank_arbiter.sv",
+      "rtl/dce_bank_crossbar.sv",
+      "rtl/dce_bank_fill.sv",
+      "rtl/dce_bank_generator.sv",
+      "rtl/dce_bank_round.sv",
+      "rtl/dce_sram_256x128.sv",
+      "rtl/dce_regport.sv",
+      "rtl/dce_command.sv",
+      "rtl/dce_sequencer.sv",
+      "rtl/dce_act_input.sv",
+      "rtl/dce_weight_loader.sv",
+      "rtl/dce_result.sv",
+      "rtl/hadar_dce.sv",
+      "tb/dce_tb_if.sv",
+      "tb/dce_tb_pkg.sv",
+      "tb/dce_bench_pkg.sv",
+      "tb/dce_tests_pkg.sv",
+      "tb/hadar_dce_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "timescale": "1ns/1ps",
+    "plusargs": [
+      "+test=workload",
+      "+test=dilation",
+      "+test=stalls +seed=1",
+      "+test=backpressure",
+      "+test=overlap",
+      "+test=limits",
+      "+test=core_reset",
+      "+test=cfg_reset",
+      "+test=reset_sweep +seed=2",
+      "+test=starve",
+      "+test=random +seed=3"
+    ],
+    "instance": "dut.u_tile0"
+  },
+  "spec": "doc/spec.rst",
+  "model": "model/dce_model.py",
+  "macros": [
+    "fakeram_256x64",
+    "fakeregfile_128x64"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/flow.mk",
+    "sdc": [
+      "constraints/dce_tile_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_macs_per_cycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

@@ -1,0 +1,42 @@
+include = "signoff/dce_bank.limits.toml"
+design = "designs/dce_bank.json"
+
+[files]
+synth = "build/bank/1_synth.v"
+odb = "build/bank/final.odb"
+gds = "build/bank/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/dce_bank_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/dce_bank_shift.sdc"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["sim/fakeram_256x128.sv"]
+
+# partition budgets: every port is registered inside, so 600 ps of the period lie outside
+[[timing.port]]
+name = ["*"]
+modes = ["func"]
+input_ns = [0.0, 0.6]
+output_ns = [0.0, 0.6]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_pct = [0.0, 40.0]
+output_pct = [0.0, 40.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_out*"]
+stage = "layout"
+reason = "the chains are stitched by location after global placement, so scan_out is tied low in the RTL"

@@ -5,6 +5,7 @@ CI_OUT := build/ci
 
 include flow/flow.mk
 include model/model.mk
+include tests/four_state/four_state.mk
 
 .PHONY: ci model-test function early floorplan-check
 

@@ -5,6 +5,7 @@
     "rtl/dce_sync2.sv",
     "rtl/dce_clock_gate.sv",
     "rtl/dce_tile.sv",
+    "rtl/dce_tile_adder.sv",
     "rtl/dce_tile_compressor.sv",
     "rtl/dce_tile_mac.sv",
     "rtl/dce_tile_psum.sv",

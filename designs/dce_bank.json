@@ -29,6 +29,7 @@
     "top": "hadar_dce_tb",
     "files": [
       "rtl/dce_tile.sv",
+      "rtl/dce_tile_adder.sv",
       "rtl/dce_tile_compressor.sv",
       "rtl/dce_tile_mac.sv",
       "rtl/dce_tile_psum.sv",

@@ -18,6 +18,15 @@ sdc = ["constraints/dce_bank_shift.sdc"]
 name = "fakeram_256x128"
 model = ["sim/fakeram_256x128.sv"]
 
+# the tile's memories, for the top's bench in which the bank stands
+[[macro]]
+name = "fakeram_256x64"
+model = ["sim/fakeram_256x64.sv"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["sim/fakeregfile_128x64.sv"]
+
 # partition budgets: every port is registered inside, so 600 ps of the period lie outside
 [[timing.port]]
 name = ["*"]

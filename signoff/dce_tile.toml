@@ -22,6 +22,11 @@ model = ["sim/fakeram_256x64.sv"]
 name = "fakeregfile_128x64"
 model = ["sim/fakeregfile_128x64.sv"]
 
+# the bank's memory, for the top's bench in which the tile stands
+[[macro]]
+name = "fakeram_256x128"
+model = ["sim/fakeram_256x128.sv"]
+
 # partition budgets: every port is registered inside, so 600 ps of the period lie outside
 [[timing.port]]
 name = ["*"]

@@ -168,19 +168,11 @@ package dce_bench_pkg;
     endfunction
 
     // clocks
-    task clock_core();
-      forever begin
-        #(core_period / 2.0);
-        vif.clk_core = ~vif.clk_core;
-      end
-    endtask
-
-    task clock_cfg();
-      #(cfg_offset);
-      forever begin
-        #(cfg_period / 2.0);
-        vif.clk_cfg = ~vif.clk_cfg;
-      end
+    task start_clocks();
+      vif.core_half = core_period / 2.0;
+      vif.cfg_half = cfg_period / 2.0;
+      vif.cfg_offset = cfg_offset;
+      vif.clocks_run = 1'b1;
     endtask
 
     task watchdog();
@@ -1122,9 +1114,8 @@ package dce_bench_pkg;
       endcase
       $display("test %s, seed %0d, clk_core %0.3f ns, clk_cfg %0.1f ns from %0.3f ns", test_name, seed, core_period,
                cfg_period, cfg_offset);
+      start_clocks();
       fork
-        clock_core();
-        clock_cfg();
         watchdog();
         core_loop();
         cfg_monitor();

@@ -29,6 +29,31 @@ interface dce_tb_if;
   logic [12:0] scan_in = '0;
   logic [12:0] scan_out;
 
+  // clocks
+  // They toggle here and not in a class task, because Verilator then takes a gated register's data after the
+  // flops that feed it have already moved on the same edge.
+  real core_half = 0.5;
+  real cfg_half = 5.0;
+  real cfg_offset = 0.0;
+  logic clocks_run = 1'b0;
+
+  initial begin
+    wait (clocks_run);
+    forever begin
+      #(core_half);
+      clk_core = ~clk_core;
+    end
+  end
+
+  initial begin
+    wait (clocks_run);
+    #(cfg_offset);
+    forever begin
+      #(cfg_half);
+      clk_cfg = ~clk_cfg;
+    end
+  end
+
   // reset models: a two-flop synchronizer a domain, acting from the third edge
   logic [1:0] core_sync = 2'b00;
   logic core_reset_acted = 1'b1;

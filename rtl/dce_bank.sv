@@ -65,6 +65,7 @@ module dce_bank
   logic [7:0]                    next_sweep_last;
 
   logic [G-1:0]                  request;
+  logic [G-1:0][BANKS-1:0]       request_select;
   logic [G-1:0][2:0]             request_bank;
   logic [G-1:0][BANK_ADDR_W-1:0] request_address;
   logic [G-1:0]                  grant;
@@ -77,6 +78,7 @@ module dce_bank
 
   logic                          write_request;
   logic [2:0]                    write_bank;
+  logic [BANKS-1:0]              write_select;
   logic [BANK_ADDR_W-1:0]        write_address;
   logic                          write_grant;
   logic [ACT_W-1:0]              write_data;
@@ -185,7 +187,7 @@ module dce_bank
       .stall(stall_reg[g]),
       .grant(grant[g]),
       .request(request[g]),
-      .bank(request_bank[g]),
+      .bank(request_select[g]),
       .address(request_address[g]),
       .advance(advance[g]),
       .job_last(job_last[g]),
@@ -216,13 +218,27 @@ module dce_bank
     .done(filled)
   );
 
+  // bank numbers for the crossbar
+  for (genvar g = 0; g < G; g++) begin : g_source
+    always_comb begin
+      request_bank[g] = '0;
+      for (int k = 0; k < BANKS; k++) begin
+        if (request_select[g][k]) begin
+          request_bank[g] = request_bank[g] | 3'(k);
+        end
+      end
+    end
+  end
+
+  assign write_select = BANKS'(1) << write_bank;
+
   dce_bank_arbiter u_arbiter (
     .clk(clk_core),
     .rst_n(rst_n),
     .read_request(request),
-    .read_bank(request_bank),
+    .read_bank(request_select),
     .write_request(write_request),
-    .write_bank(write_bank),
+    .write_bank(write_select),
     .read_grant(grant),
     .write_grant(write_grant),
     .bank_read(bank_read),

@@ -5,9 +5,9 @@ module dce_bank_arbiter
   input  logic                              rst_n,
 
   input  logic [GENERATORS-1:0]             read_request,
-  input  logic [GENERATORS-1:0][2:0]        read_bank,
+  input  logic [GENERATORS-1:0][BANKS-1:0]  read_bank,
   input  logic                              write_request,
-  input  logic [2:0]                        write_bank,
+  input  logic [BANKS-1:0]                  write_bank,
 
   output logic [GENERATORS-1:0]             read_grant,
   output logic                              write_grant,
@@ -15,39 +15,30 @@ module dce_bank_arbiter
   output logic [BANKS-1:0]                  bank_write
 );
 
-  logic [BANKS-1:0][1:0]                 pointer;
-  logic [GENERATORS-1:0][1:0]            turn;
-  logic [GENERATORS-1:0][GENERATORS-1:0] contend;
-  logic [GENERATORS-1:0]                 blocked;
-  logic [GENERATORS-1:0]                 write_contend;
-
-  // round robin order in each bank
-  for (genvar g = 0; g < GENERATORS; g++) begin : g_order
-    assign turn[g] = pointer[read_bank[g]];
-
-    for (genvar h = 0; h < GENERATORS; h++) begin : g_other
-      if (h == g) begin : g_self
-        assign contend[g][h] = 1'b0;
-      end else begin : g_pair
-        assign contend[g][h] = read_bank[h] == read_bank[g]
-                             && 2'(h - turn[g]) < 2'(g - turn[g]);
-      end
-    end
-
-    assign blocked[g] = |(read_request & contend[g]);
-    assign read_grant[g] = read_request[g] & ~blocked[g];
-    assign write_contend[g] = read_bank[g] == write_bank;
-  end
-
-  // fill write at base priority
-  assign write_grant = write_request & ~|(read_request & write_contend);
+  logic [BANKS-1:0][1:0]                              pointer;
+  logic [BANKS-1:0][GENERATORS-1:0]                   wanting;
+  logic [BANKS-1:0][GENERATORS-1:0][GENERATORS-1:0]   ahead;
+  logic [BANKS-1:0][GENERATORS-1:0]                   blocked;
 
   for (genvar k = 0; k < BANKS; k++) begin : g_bank
     for (genvar g = 0; g < GENERATORS; g++) begin : g_read
-      assign bank_read[k][g] = read_grant[g] & (read_bank[g] == 3'(k));
+      assign wanting[k][g] = read_request[g] & read_bank[g][k];
+
+      // round robin order from the bank's pointer
+      for (genvar h = 0; h < GENERATORS; h++) begin : g_other
+        if (h == g) begin : g_self
+          assign ahead[k][g][h] = 1'b0;
+        end else begin : g_pair
+          assign ahead[k][g][h] = 2'(h - pointer[k]) < 2'(g - pointer[k]);
+        end
+      end
+
+      assign blocked[k][g] = |(wanting[k] & ahead[k][g]);
+      assign bank_read[k][g] = wanting[k][g] & ~blocked[k][g];
     end
 
-    assign bank_write[k] = write_grant & (write_bank == 3'(k));
+    // fill write at base priority
+    assign bank_write[k] = write_request & write_bank[k] & ~|wanting[k];
 
     // pointer past the winner
     always_ff @(posedge clk) begin
@@ -61,5 +52,14 @@ module dce_bank_arbiter
       end
     end
   end
+
+  always_comb begin
+    read_grant = '0;
+    for (int k = 0; k < BANKS; k++) begin
+      read_grant = read_grant | bank_read[k];
+    end
+  end
+
+  assign write_grant = |bank_write;
 
 endmodule

@@ -30,6 +30,8 @@ module dce_bank_round
 );
 
   logic                          queued;
+  logic                          started;
+  logic [GENERATORS-1:0]         held;
   logic                          same_layer;
   logic [1:0]                    settle;
   logic [3*EXTENT_W-1:0]         queued_extent;
@@ -115,15 +117,19 @@ module dce_bank_round
   assign start = ready & ((&(~busy)) | (same_layer & (&ending)));
   assign done = (|busy) & (&ending);
 
+  // The start decision is registered and ORed into the busy flags, so the
+  // grants of the cycle reach a few flops rather than every generator.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      busy <= '0;
-    end else if (start) begin
-      busy <= '1;
+      held <= '0;
+      started <= 1'b0;
     end else begin
-      busy <= busy & ~(advance & job_last);
+      held <= ~ending;
+      started <= start;
     end
   end
+
+  assign busy = held | {GENERATORS{started}};
 
   assign next_sweep_last = next_count < 9'd8 ? 8'd7 : 8'(next_count - 1'b1);
 

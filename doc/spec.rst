@@ -348,7 +348,7 @@ dce_bank
    * - fill_ready
      - out
      - 1
-     - high while the fill queue has at least four free entries
+     - high while the fill queue has at least five free entries of eight
    * - fill_done
      - out
      - 1
@@ -392,9 +392,12 @@ dce_bank
      - 128-bit word for each tile, zero for a step without a read
 
 The sender may present a fill beat in any cycle in which the fill_ready that
-it samples after its own register is high, so up to three beats can follow
-a falling fill_ready. The top sends the next round only after the previous
-round's round_start.
+it samples after its own register is high, so up to four beats, the one in
+the bank's input register included, can follow a falling fill_ready. The
+extent fields hold U in bits 4:0, V in 9:5 and W in 14:10. The top sends the
+next round only after the previous round's round_start. round_done leaves
+with the round's last step, and a round whose layer differs from the running
+one starts a cycle after all generators are idle.
 
 dce_tile
 ~~~~~~~~

@@ -295,8 +295,8 @@ sends nothing to the core. Op 0 is answered ILLEGAL.
 
 A LOADING slot takes its slab and its weights, each from the stream's next
 beat once the halves it needs are free. It becomes READY when both are
-complete, RUNNING when its layer starts, and FREE after the layer's last
-read of its halves, which can be before its last result beat.
+complete, RUNNING when its layer starts, and FREE once the layer's last
+step has passed the tiles, which can be before its last result beat.
 
 When requests meet
 ------------------
@@ -312,10 +312,10 @@ When requests meet
      - the read goes first and the fill waits, so act_tready can fall;
        results are unchanged
    * - a fill into the half that the running layer reads
-     - act_tready stays low until the running layer's last read of that
+     - act_tready stays low until the running layer releases that
        half; the running layer's results are unchanged
    * - weights into the half that the running layer uses
-     - wgt_tready stays low until the layer's last read of that half
+     - wgt_tready stays low until the running layer releases that half
    * - both slots LOADING
      - each stream serves the slot that was loaded first until its part is
        complete

@@ -463,8 +463,8 @@ The sequencer owns the two layer slots. A slot leaves FREE on a LOAD command
 and becomes LOADING. The fill writer and the weight loader always serve the
 oldest LOADING slot whose streams are incomplete, with that slot's
 descriptor, and act_tready and wgt_tready stay low until the half that they
-would write is free. A half is held by its slot from LOAD until the slot's
-layer has made its last read. When both streams of a slot are complete (the
+would write is free. A half is held by its slot from LOAD until the last step
+of the slot's layer has passed the tiles. When both streams of a slot are complete (the
 bank's fill_done and the loader's last word queued), the slot becomes READY.
 A READY slot with a START command runs when no layer runs, in the order of
 the START commands. Running, it sends layer_start to the tiles, the rounds

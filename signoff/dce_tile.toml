@@ -27,6 +27,11 @@ model = ["sim/fakeregfile_128x64.sv"]
 name = "fakeram_256x128"
 model = ["sim/fakeram_256x128.sv"]
 
+# the clock is driven as at the top
+[[timing.port]]
+name = ["clk_core"]
+driver = "BUFx8_ASAP7_75t_R"
+
 # partition budgets: every port is registered inside, so 600 ps of the period lie outside
 [[timing.port]]
 name = ["*"]

@@ -1,0 +1,56 @@
+# clk_core
+create_clock -name clk_core -period 10000 [get_ports clk_core]
+set_clock_uncertainty -setup 30 [get_clocks clk_core]
+set_clock_uncertainty -hold 8 [get_clocks clk_core]
+
+# Scan shift is on in the shift mode, which also opens every clock gate through its test enable.
+set_case_analysis 1 [get_ports scan_en]
+
+# drivers and loads
+set_driving_cell -lib_cell BUFx8_ASAP7_75t_R -pin Y [get_ports clk_core]
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs -no_clocks]
+set_load 5 [all_outputs]
+
+# derates
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# The macros have typical views only. Scale them to the corner by the kit's own SS/TT and FF/TT cell delay ratios
+# (1.44 and 0.727), with 10% on either side for the estimate.
+set macro_derates {slow {0.90 1.58} typical {0.90 1.10} fast {0.65 1.10}}
+lassign [dict get $macro_derates $::env(SIGNOFF_ROLE)] early late
+set_timing_derate -early $early -cell_delay [get_lib_cells */fakeram_256x128]
+set_timing_derate -late $late -cell_delay [get_lib_cells */fakeram_256x128]
+
+# Every port is registered inside the bank: 60% of the period lies outside it, 40% inside.
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk_core]
+set outside_max 6000
+
+# fill stream from the activation registers
+set fill [get_ports {fill_start fill_extent* fill_dilation* fill_base fill_valid fill_data*}]
+set_input_delay {*}$outside -max $outside_max $fill
+set_input_delay {*}$outside -min 0 $fill
+set_output_delay {*}$outside -max $outside_max [get_ports {fill_ready fill_done}]
+set_output_delay {*}$outside -min 0 [get_ports {fill_ready fill_done}]
+
+# rounds and stalls from the sequencer and the collection
+set rounds [get_ports {round_valid round_class* round_extent* round_dilation* round_base gen_stall*}]
+set_input_delay {*}$outside -max $outside_max $rounds
+set_input_delay {*}$outside -min 0 $rounds
+set_output_delay {*}$outside -max $outside_max [get_ports {round_start round_done}]
+set_output_delay {*}$outside -min 0 [get_ports {round_start round_done}]
+
+# step streams to the tiles
+set step [get_ports {step_valid* step_pad* step_first* step_tap* step_voxel* step_data*}]
+set_output_delay {*}$outside -max $outside_max $step
+set_output_delay {*}$outside -min 0 $step
+
+# reset and scan
+set control [get_ports {rst_n scan_en scan_in*}]
+set_input_delay {*}$outside -max $outside_max $control
+set_input_delay {*}$outside -min 0 $control
+set_output_delay {*}$outside -max $outside_max [get_ports scan_out*]
+set_output_delay {*}$outside -min 0 [get_ports scan_out*]

@@ -1,0 +1,250 @@
+Hadar-DCE timing
+================
+
+Hadar-DCE runs its core at 1.0 GHz and its register port at 100 MHz. The engine
+is timed at three levels: the tile and the bank on their own, each against the
+share of the period that the partition plan gives it, and the top with the
+partitions read as macros. This section gives the clocks, the modes, the port
+budgets and the derates on the memories, and how the figures were found. The
+constraints are in constraints/, one file for each level and mode.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - func
+     - shift
+     - levels
+   * - clk_core
+     - 1.0 ns
+     - 10 ns
+     - all
+   * - clk_cfg
+     - 10 ns
+     - 10 ns
+     - top
+
+The two clocks are asynchronous. Each has 30 ps of setup and 8 ps of hold
+uncertainty in both modes. Cells and nets are derated by 5% early and late.
+Setup is judged at SS, hold at SS and FF, and power at TT. The SDC is in ps
+and fF, the units of the cell libraries, which the flow therefore reads before
+the memory views.
+
+Modes
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - scan_en
+     - used by
+   * - LEVEL_func.sdc
+     - 0 by case analysis
+     - sign-off, functional mode
+   * - LEVEL_shift.sdc
+     - 1 by case analysis, both clocks at 10 ns
+     - sign-off, shift mode
+   * - LEVEL_flow.sdc
+     - free
+     - placement and repair
+
+The flow file is the functional one with scan_en left free, so that hold
+repair also sees the shift paths into the scan inputs. Since scan_en only
+changes between shift clocks and sign-off holds it constant in both modes, the
+flow gives its paths the shift period by a multicycle of 10. The partitions'
+flow files set no driving cell, because the same file writes their timing
+views and write_timing_model would count the clock driver into every arc.
+
+Synthesis maps to RVT cells at SS for delay at the 1.0 ns period. Placement
+repair may swap cells to LVT. The flow does not load SLVT, so no cell is SLVT,
+against a limit of 32% of cells.
+
+Top ports
+---------
+
+Budgets count from the mean clock arrival at the registers
+(``at_mean_arrival``), so they follow the clock tree once it is built. Inputs
+are driven by BUFx2_ASAP7_75t_R, the clocks by BUFx8_ASAP7_75t_R, and every
+output drives 5 fF. The minimum delay outside is zero on every port.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - clock
+     - func, outside
+     - shift, outside
+   * - act_*
+     - clk_core
+     - 450 ps
+     - 4.0 ns
+   * - wgt_*
+     - clk_core
+     - 400 ps
+     - 4.0 ns
+   * - res_*
+     - clk_core
+     - 500 ps
+     - 4.0 ns
+   * - cfg_*
+     - clk_cfg
+     - 4.0 ns
+     - 4.0 ns
+   * - rst_core_n, scan_en, scan bits 0 to 11
+     - clk_core
+     - 400 ps
+     - 4.0 ns
+   * - rst_cfg_n, scan bit 12
+     - clk_cfg
+     - 4.0 ns
+     - 4.0 ns
+
+Partition budgets
+-----------------
+
+Every partition port is registered inside its partition, and the top's
+units register what they send to a partition and what they take from it. A
+path across an interface therefore holds only three parts: the sender's
+clock-to-output and its wire to the edge, the top's channel, and the
+receiver's wire from the edge to its input register with its setup time.
+
+Each partition takes 40% of the period (400 ps) inside. That holds a
+register's clock-to-output of about 50 ps at SS, a port buffer, and more than
+the 100 um that separate a port from the farthest register that it feeds in
+either partition. The channel keeps the remaining 20% (200 ps) for the longest
+crossing at the top: the weight writes and layer descriptors that run from
+one edge channel past the bank to the far tiles, about 230 um. Seen from a
+partition, the outside is then the other side's 400 ps and the channel's
+200 ps, which is 600 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - period
+     - outside, input and output
+     - inside
+   * - func
+     - 1.0 ns
+     - 600 ps
+     - 400 ps
+   * - shift
+     - 10 ns
+     - 6.0 ns
+     - 4.0 ns
+
+The minimum outside delay is zero, the earliest that a register on the other
+side can change its output, so that hold is judged at the partition's edge
+without credit from the channel.
+
+Crossings
+---------
+
+All paths between clk_cfg and clk_core end on the first stage of a two-flop
+synchronizer (dce_sync2: the command and answer toggles, the Gray-coded
+status and layer count, and each domain's reset seen from the other) or on the
+registers that copy the command fields, which stay static until the
+synchronized toggle has arrived. They are bounded at 1.0 ns in both
+directions with ``set_max_delay -ignore_clock_latency``, and their hold checks
+are removed, since the edges of the two clocks are unrelated.
+
+The reset pins are asynchronous and enter only their synchronizers. Each is
+bounded at its port budget plus 600 ps inside the engine, 1.0 ns for
+rst_core_n and 4.6 ns for rst_cfg_n in the functional mode and 4.6 ns for both
+in the shift mode, again without clock latency and without hold. The bound
+includes the port budget because OpenSTA counts the input delay into a path
+that starts at a port.
+
+Memory derates
+--------------
+
+The fakeram and fakeregfile macros come with typical views only. Their
+delays are scaled to the other corners by the kit's own ratio between the
+corners, taken from every cell delay table of the INVBUF and SIMPLE
+libraries of the RVT flavour, entry by entry (flow/macro_derate.py).
+
+.. list-table::
+   :header-rows: 1
+
+   * - ratio
+     - cells
+     - entries
+     - median
+     - mean
+     - 5% to 95%
+   * - SS / TT
+     - 93
+     - 25,088
+     - 1.440
+     - 1.434
+     - 1.272 to 1.592
+   * - FF / TT
+     - 86
+     - 21,952
+     - 0.727
+     - 0.726
+     - 0.668 to 0.782
+
+Seven cells (HAxp5, XNOR2xp5, XNOR2x1, XNOR2x2, XOR2xp5, XOR2x1 and XOR2x2)
+have tables of another shape at FF than at TT and are left out of the FF
+ratio. The median is applied, with 10% on either side for the estimate, by
+``set_timing_derate -cell_delay`` on the macros' library cells. The SDC picks
+the pair by the corner's role (SIGNOFF_ROLE).
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - early
+     - late
+   * - SS
+     - 0.90
+     - 1.58 (1.44 x 1.10)
+   * - TT
+     - 0.90
+     - 1.10
+   * - FF
+     - 0.65 (0.727 x 0.90)
+     - 1.10
+
+The unscaled side stays at the typical view's 10%, which is pessimistic for
+hold at SS and for setup at FF. The macros' setup and hold requirements are
+not scaled, since ``-cell_delay`` does not reach timing checks.
+
+Placed timing
+-------------
+
+The figures below are worst and total negative slack at SS after detailed
+placement, with parasitics estimated from placement and no clock tree, read
+with the functional constraints (``make LEVEL-report``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - WNS
+     - TNS
+   * - dce_tile
+     - +17.0 ps
+     - 0
+   * - dce_bank
+     - +15.5 ps
+     - 0
+   * - hadar_dce
+     - +17.5 ps
+     - 0
+
+The top's worst path runs from the sequencer's slot registers in the south
+channel (u_sequencer.g_slot[0].slot_wgt_half) to the weight loader's word
+count in the north channel (u_weight_loader.remaining). It crosses the
+engine's height three times through its logic, so its slack follows where the
+placer puts the two units: 17 ps in the placement above, and 205 to 234 ps
+short in three earlier placements of the same top netlist. It needs a
+register stage in the RTL rather than more repair. In the bank, the worst
+path that ends at the generators' registers has 16 ps of slack, short of the
+100 ps that the arbitration loop should keep, and the worst that ends at the
+bank address registers 176 ps (``make bank-loop``).

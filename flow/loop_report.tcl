@@ -1,0 +1,48 @@
+source flow/setup.tcl
+
+# Registers of the arbitration loop, by the names that synthesis gives them: each generator's counters and request
+# registers, and each bank's address, enable and write registers beside its macro.
+set groups {
+  generators {^g_generator\[\d+\]\.u_generator\.}
+  bank_address {^(g_bank\[\d+\]\.u_sram\.(addr|ce|we)|bank_(address|ce|we))\[?}
+}
+set margin 100
+
+read_db $::env(LOOP_DB)
+load_timing
+read_sdc constraints/${design}_func.sdc
+source $platform/setRC.tcl
+estimate_parasitics -placement
+
+set failed 0
+dict for {group pattern} $groups {
+  set pins {}
+  foreach register [all_registers -cells] {
+    if {[regexp $pattern [get_full_name $register]]} {
+      set data [get_pins -quiet -of_objects $register -filter "name == D"]
+      if {[llength $data]} {
+        lappend pins $data
+      }
+    }
+  }
+  if {![llength $pins]} {
+    puts "loop $group: no register matches $pattern"
+    set failed 1
+    continue
+  }
+  # register to register only: the reset and the other ports enter the loop's registers but are no part of it
+  set paths [find_timing_paths -from [all_registers -clock_pins] -to $pins -path_delay max -group_path_count 1]
+  if {![llength $paths]} {
+    puts "loop $group: no timed path between registers ends at its [llength $pins] registers"
+    set failed 1
+    continue
+  }
+  set path [lindex $paths 0]
+  set worst [get_property $path slack]
+  set start [get_full_name [get_property $path startpoint]]
+  set end [get_full_name [get_property $path endpoint]]
+  set verdict [expr {$worst >= $margin ? "meets" : "misses"}]
+  puts [format "loop %s: %d registers, worst setup slack %.1f ps from %s to %s, %s the %d ps margin" \
+    $group [llength $pins] $worst $start $end $verdict $margin]
+}
+exit $failed

@@ -1,0 +1,117 @@
+set level $::env(LEVEL)
+set design $::env(DESIGN)
+set build $::env(BUILD_DIR)
+set lib_dir $::env(LIB_DIR)
+set platform $::env(FLOW_HOME)/platforms/asap7
+set flavours {R L}
+set macros {fakeram_256x128 fakeram_256x64 fakeregfile_128x64}
+set partitions {}
+if {$level eq "top"} {
+  set partitions {dce_tile dce_bank}
+}
+set_thread_count $::env(FLOW_THREADS)
+
+# The SDC picks the macros' derates by this role, as sign-off runs it. Placement repairs setup only, so the flow loads
+# the slow corner alone; the partitions' views are written one corner a session.
+if {![info exists role]} {
+  set role slow
+}
+set corner [dict get {slow SS typical TT fast FF} $role]
+set ::env(SIGNOFF_ROLE) $role
+set ::env(SIGNOFF_CORNER) $corner
+set sdc $::env(FLOW_SDC)
+
+proc load_physical {} {
+  global platform flavours macros partitions
+  read_lef $platform/lef/asap7_tech_1x_201209.lef
+  foreach flavour $flavours {
+    read_lef $platform/lef/asap7sc7p5t_28_${flavour}_1x_220121a.lef
+  }
+  foreach macro $macros {
+    read_lef $platform/lef/$macro.lef
+  }
+  foreach partition $partitions {
+    read_lef $::env(VIEW_DIR)/$partition.lef
+  }
+}
+
+# Cell libraries come first: the first Liberty read sets the units (ps and fF), and the fakeram views are in ns and pF.
+proc load_timing {} {
+  global platform flavours macros partitions lib_dir role corner
+  suppress_message STA 1212
+  foreach flavour $flavours {
+    foreach family {AO OA SIMPLE} {
+      read_liberty $lib_dir/asap7sc7p5t_${family}_${flavour}VT_${corner}_nldm_211120.lib
+    }
+    read_liberty $lib_dir/asap7sc7p5t_INVBUF_${flavour}VT_${corner}_nldm_220122.lib
+    read_liberty $lib_dir/asap7sc7p5t_SEQ_${flavour}VT_${corner}_nldm_220123.lib
+  }
+  foreach macro $macros {
+    read_liberty $platform/lib/NLDM/$macro.lib
+  }
+  foreach partition $partitions {
+    read_liberty $::env(VIEW_DIR)/${partition}_$role.lib
+  }
+}
+
+proc load_stage {db} {
+  global sdc platform
+  read_db $db
+  load_timing
+  read_sdc $sdc
+  source $platform/setRC.tcl
+  set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* DFFL* DFFASR* DHL* DLL* SDFL*}
+}
+
+proc save_stage {name} {
+  global build
+  write_db $build/$name.odb
+}
+
+proc block {} {
+  return [ord::get_db_block]
+}
+
+proc microns {value} {
+  return [ord::dbu_to_microns $value]
+}
+
+proc dbu {value} {
+  return [expr {int(round([ord::microns_to_dbu $value]))}]
+}
+
+# Partitions route to M6 and the top to M7, as the locked limits say. The global-route derating of a quarter on every
+# layer is also what the placer's congestion estimate reads.
+set routing_top_layer [dict get {tile M6 bank M6 top M7} $level]
+proc routing_layers {} {
+  global routing_top_layer
+  set_routing_layers -signal M2-$routing_top_layer -clock M4-$routing_top_layer
+  set_global_routing_layer_adjustment M2-$routing_top_layer 0.25
+}
+
+# clock port of a register pin, back through clock gates and buffers
+proc clock_port {iterm} {
+  set net [$iterm getNet]
+  for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return [$bterm getName]
+      }
+    }
+    set next NULL
+    foreach term [$net getITerms] {
+      if {[$term isOutputSignal]} {
+        foreach input [[$term getInst] getITerms] {
+          if {[$input isInputSignal] && [[$input getMTerm] getName] in {CLK A}} {
+            set next $input
+          }
+        }
+      }
+    }
+    if {$next eq "NULL"} {
+      return ""
+    }
+    set net [$next getNet]
+  }
+  return ""
+}

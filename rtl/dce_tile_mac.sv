@@ -114,7 +114,7 @@ module dce_tile_mac
 
       // Baugh-Wooley rows: the bits that hold exactly one sign bit are
       // inverted, so the rows add up to a*w + 2^15 - 2^8 with no sign
-      // extension
+      // extension.
       for (genvar j = 0; j < 8; j++) begin : row
         logic [7:0] bits;
 

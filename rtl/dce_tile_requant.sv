@@ -76,11 +76,13 @@ module dce_tile_requant
     logic [15:0] multiplier;
     logic [4:0] shift;
     logic [PRODUCT_W-1:0] bias;
+    logic [16:0] negated;
     logic [PSUM_W-1:0] offset_total;
     logic [ROWS-1:0][PRODUCT_W-1:0] rows;
     logic [HELD_ROWS-1:0][PRODUCT_W-1:0] reduced;
     logic [HELD_ROWS-1:0][PRODUCT_W-1:0] reduced_q;
     logic [1:0][PRODUCT_W-1:0] final_rows;
+    logic [PRODUCT_W-1:0] rounded;
     logic [PRODUCT_W-1:7] limit;
     logic [PRODUCT_W-1:0] product;
     logic [7:0] shifted;
@@ -88,11 +90,15 @@ module dce_tile_requant
     logic [7:0] saturated;
 
     // layer constants
+    // The layer registers load one edge after the edge that samples
+    // layer_start at the port. The rows stage samples the multiplier 7 edges
+    // and the result stage the shift 9 edges after the edge that samples a
+    // step, so layer_start must come at least 8 cycles after the previous
+    // layer's last voxel step.
+    //
     // The multiplier array works on total + 2^31, which is never negative.
     // The bias row takes back m * 2^31 and adds the rounding 2^(s-1), whose
     // bits lie below bit 31, so the two fields only need to be placed.
-    logic [16:0] negated;
-
     dce_tile_adder #(
       .WIDTH(17)
     ) u_negate (
@@ -132,8 +138,6 @@ module dce_tile_requant
     end
 
     // product with rounding
-    logic [PRODUCT_W-1:0] rounded;
-
     dce_tile_compressor #(
       .WIDTH(PRODUCT_W),
       .ROWS_IN(HELD_ROWS),

@@ -46,6 +46,11 @@ module dce_tile_weights
   end
 
   // prefetch burst of one tap's words
+  // The last word lands in the shadow 7 edges after the edge that samples
+  // the request at the port, and the operand weights load one edge after a
+  // sweep's first step is sampled. Sweep starts must therefore be at least 7
+  // cycles apart, and so must layer_start and the first step. A request
+  // during a burst restarts it.
   logic read_busy;
   logic [TAP_W-1:0] read_tap;
   logic [WORD_INDEX_W-1:0] read_word;

@@ -10,14 +10,12 @@ module dce_act_input
   output logic          act_tready,
   input  logic          act_tlast,
 
-  input  logic          serve_valid,
-  input  logic          serve_slot,
+  input  logic          serve_start,
   input  logic [14:0]   serve_extent,
   input  logic [8:0]    serve_voxels,
   input  logic [1:0]    serve_dilation,
   input  logic          serve_base,
   output logic          complete,
-  output logic          complete_slot,
 
   input  logic          clear_flag,
   output logic          tlast_error,
@@ -34,7 +32,11 @@ module dce_act_input
 
   localparam int BUFFER_DEPTH = 2;
 
+  logic          start_seen;
+  logic          clear_seen;
+  logic [8:0]    voxels;
   logic          filling;
+  logic          slab_done;
   logic [11:0]   remaining;
   logic          beat_valid;
   logic [127:0]  beat_data;
@@ -80,8 +82,37 @@ module dce_act_input
     end
   end
 
+  // sequencer input registers
+  // The sequencer holds the fields from a request until its completion has
+  // come back, so these copies need no enable and stay valid for the bank
+  // throughout the fill.
+  always_ff @(posedge clk_core) begin
+    if (!rst_n) begin
+      start_seen <= 1'b0;
+      clear_seen <= 1'b0;
+    end else begin
+      start_seen <= serve_start;
+      clear_seen <= clear_flag;
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    voxels <= serve_voxels;
+    fill_extent <= serve_extent;
+    fill_dilation <= serve_dilation;
+    fill_base <= serve_base;
+  end
+
   // slab control
-  assign complete = filling && done_seen;
+  assign slab_done = filling && done_seen;
+
+  always_ff @(posedge clk_core) begin
+    if (!rst_n) begin
+      complete <= 1'b0;
+    end else begin
+      complete <= slab_done;
+    end
+  end
 
   always_ff @(posedge clk_core) begin
     if (!rst_n) begin
@@ -89,13 +120,12 @@ module dce_act_input
       fill_start <= 1'b0;
       remaining <= '0;
     end else begin
-      fill_start <= 1'b0;
-      if (!filling && serve_valid) begin
+      fill_start <= start_seen;
+      if (start_seen) begin
         filling <= 1'b1;
-        fill_start <= 1'b1;
-        remaining <= {serve_voxels, 3'b000};
+        remaining <= {voxels, 3'b000};
       end else begin
-        if (complete) begin
+        if (slab_done) begin
           filling <= 1'b0;
         end
         if (beat_valid) begin
@@ -106,20 +136,11 @@ module dce_act_input
   end
 
   always_ff @(posedge clk_core) begin
-    if (!filling && serve_valid) begin
-      complete_slot <= serve_slot;
-      fill_extent <= serve_extent;
-      fill_dilation <= serve_dilation;
-      fill_base <= serve_base;
-    end
-  end
-
-  always_ff @(posedge clk_core) begin
     if (!rst_n) begin
       tlast_error <= 1'b0;
     end else if (beat_valid && beat_last != (remaining == 12'd1)) begin
       tlast_error <= 1'b1;
-    end else if (clear_flag) begin
+    end else if (clear_seen) begin
       tlast_error <= 1'b0;
     end
   end

@@ -54,7 +54,9 @@ module dce_bank
   logic [G-1:0]                  busy;
   logic                          round_ready;
   logic [G-1:0][2:0]             next_class;
-  logic [1:0]                    next_dilation;
+  logic [G-1:0][2:0]             next_low_enable;
+  logic [G-1:0][2:0]             next_high_enable;
+  logic                          next_flip;
   logic                          next_base;
   logic [1:0][EXTENT_W-1:0]      next_u_size;
   logic [1:0][3:0]               next_u_last;
@@ -63,6 +65,15 @@ module dce_bank
   logic [3:0][7:0]               next_plane;
   logic [2:0]                    next_phase_mask;
   logic [7:0]                    next_sweep_last;
+  logic                          layer_flip;
+  logic                          layer_base;
+  logic [1:0][EXTENT_W-1:0]      layer_u_size;
+  logic [1:0][3:0]               layer_u_last;
+  logic [1:0][3:0]               layer_v_last;
+  logic [1:0][3:0]               layer_w_last;
+  logic [3:0][7:0]               layer_plane;
+  logic [2:0]                    layer_phase_mask;
+  logic [7:0]                    layer_sweep_last;
 
   logic [G-1:0]                  request;
   logic [G-1:0][BANKS-1:0]       request_select;
@@ -71,10 +82,6 @@ module dce_bank
   logic [G-1:0]                  grant;
   logic [G-1:0]                  advance;
   logic [G-1:0]                  job_last;
-  logic [G-1:0]                  pad;
-  logic [G-1:0]                  first;
-  logic [G-1:0][TAP_W-1:0]       tap;
-  logic [G-1:0][VOXEL_W-1:0]     voxel;
 
   logic                          write_request;
   logic [2:0]                    write_bank;
@@ -87,6 +94,7 @@ module dce_bank
 
   logic [BANKS-1:0][G-1:0]       bank_read;
   logic [BANKS-1:0]              bank_write;
+  logic [BANKS-1:0]              bank_enable;
   logic [BANKS-1:0]              bank_ce;
   logic [BANKS-1:0]              bank_we;
   logic [BANKS-1:0][BANK_ADDR_W-1:0] bank_address;
@@ -155,7 +163,9 @@ module dce_bank
     .busy(busy),
     .ready(round_ready),
     .next_class(next_class),
-    .next_dilation(next_dilation),
+    .next_low_enable(next_low_enable),
+    .next_high_enable(next_high_enable),
+    .next_flip(next_flip),
     .next_base(next_base),
     .next_u_size(next_u_size),
     .next_u_last(next_u_last),
@@ -163,7 +173,16 @@ module dce_bank
     .next_w_last(next_w_last),
     .next_plane(next_plane),
     .next_phase_mask(next_phase_mask),
-    .next_sweep_last(next_sweep_last)
+    .next_sweep_last(next_sweep_last),
+    .layer_flip(layer_flip),
+    .layer_base(layer_base),
+    .layer_u_size(layer_u_size),
+    .layer_u_last(layer_u_last),
+    .layer_v_last(layer_v_last),
+    .layer_w_last(layer_w_last),
+    .layer_plane(layer_plane),
+    .layer_phase_mask(layer_phase_mask),
+    .layer_sweep_last(layer_sweep_last)
   );
 
   // address generators
@@ -175,7 +194,9 @@ module dce_bank
       .busy(busy[g]),
       .ready(round_ready),
       .next_class(next_class[g]),
-      .next_dilation(next_dilation),
+      .next_low_enable(next_low_enable[g]),
+      .next_high_enable(next_high_enable[g]),
+      .next_flip(next_flip),
       .next_base(next_base),
       .next_u_size(next_u_size),
       .next_u_last(next_u_last),
@@ -184,6 +205,15 @@ module dce_bank
       .next_plane(next_plane),
       .next_phase_mask(next_phase_mask),
       .next_sweep_last(next_sweep_last),
+      .layer_flip(layer_flip),
+      .layer_base(layer_base),
+      .layer_u_size(layer_u_size),
+      .layer_u_last(layer_u_last),
+      .layer_v_last(layer_v_last),
+      .layer_w_last(layer_w_last),
+      .layer_plane(layer_plane),
+      .layer_phase_mask(layer_phase_mask),
+      .layer_sweep_last(layer_sweep_last),
       .stall(stall_reg[g]),
       .grant(grant[g]),
       .request(request[g]),
@@ -191,10 +221,10 @@ module dce_bank
       .address(request_address[g]),
       .advance(advance[g]),
       .job_last(job_last[g]),
-      .step_pad(pad[g]),
-      .step_first(first[g]),
-      .step_tap(tap[g]),
-      .step_voxel(voxel[g])
+      .step_pad(issue_pad[g]),
+      .step_first(issue_first[g]),
+      .step_tap(issue_tap[g]),
+      .step_voxel(issue_voxel[g])
     );
   end
 
@@ -242,7 +272,8 @@ module dce_bank
     .read_grant(grant),
     .write_grant(write_grant),
     .bank_read(bank_read),
-    .bank_write(bank_write)
+    .bank_write(bank_write),
+    .bank_enable(bank_enable)
   );
 
   // bank address registers and macros
@@ -261,7 +292,7 @@ module dce_bank
         bank_ce[k] <= 1'b0;
         bank_we[k] <= 1'b0;
       end else begin
-        bank_ce[k] <= (|bank_read[k]) | bank_write[k];
+        bank_ce[k] <= bank_enable[k];
         bank_we[k] <= bank_write[k];
       end
     end
@@ -281,6 +312,7 @@ module dce_bank
   end
 
   // step sideband beside the bank address registers
+  // The generators give the issued step's pad flag, tap and voxel.
   always_ff @(posedge clk_core) begin
     if (!rst_n) begin
       issue_valid <= '0;
@@ -292,10 +324,6 @@ module dce_bank
   end
 
   always_ff @(posedge clk_core) begin
-    issue_pad <= pad;
-    issue_first <= first;
-    issue_tap <= tap;
-    issue_voxel <= voxel;
     issue_read <= request;
     issue_bank <= request_bank;
   end

@@ -8,7 +8,9 @@ module dce_bank_generator
   input  logic                     busy,
   input  logic                     ready,
   input  logic [2:0]               next_class,
-  input  logic [1:0]               next_dilation,
+  input  logic [2:0]               next_low_enable,
+  input  logic [2:0]               next_high_enable,
+  input  logic                     next_flip,
   input  logic                     next_base,
   input  logic [1:0][EXTENT_W-1:0] next_u_size,
   input  logic [1:0][3:0]          next_u_last,
@@ -17,6 +19,16 @@ module dce_bank_generator
   input  logic [3:0][7:0]          next_plane,
   input  logic [2:0]               next_phase_mask,
   input  logic [7:0]               next_sweep_last,
+
+  input  logic                     layer_flip,
+  input  logic                     layer_base,
+  input  logic [1:0][EXTENT_W-1:0] layer_u_size,
+  input  logic [1:0][3:0]          layer_u_last,
+  input  logic [1:0][3:0]          layer_v_last,
+  input  logic [1:0][3:0]          layer_w_last,
+  input  logic [3:0][7:0]          layer_plane,
+  input  logic [2:0]               layer_phase_mask,
+  input  logic [7:0]               layer_sweep_last,
 
   input  logic                     stall,
   input  logic                     grant,
@@ -51,18 +63,29 @@ module dce_bank_generator
   } layer_t;
 
   typedef struct packed {
-    logic [TAP_W-1:0] tap;
-    logic [1:0]       tap_x;
-    logic [1:0]       tap_y;
-    logic [1:0]       tap_z;
-    logic [7:0]       voxel;
-    logic             padding;
-    logic [2:0]       phase;
-    logic [3:0]       a;
-    logic [3:0]       b;
-    logic [3:0]       c;
-    logic [7:0]       delta;
+    logic [TAP_W-1:0]   tap;
+    logic [1:0]         tap_x;
+    logic [1:0]         tap_y;
+    logic [1:0]         tap_z;
+    logic [VOXEL_W-1:0] voxel;
+    logic               padding;
+    logic [2:0]         phase;
+    logic [3:0]         a;
+    logic [3:0]         b;
+    logic [3:0]         c;
   } position_t;
+
+  // A step ahead of the current one holds its word offset as a sum and a
+  // carry vector, which are added as it becomes current.
+  typedef struct packed {
+    logic             read;
+    logic [BANKS-1:0] bank;
+    logic             high;
+    logic [7:0]       sum;
+    logic [7:0]       carry;
+    logic             last;
+    logic             pad;
+  } step_t;
 
   typedef struct packed {
     logic                   read;
@@ -70,60 +93,53 @@ module dce_bank_generator
     logic [BANK_ADDR_W-1:0] address;
     logic                   last;
     logic                   pad;
-    logic [TAP_W-1:0]       tap;
-    logic [VOXEL_W-1:0]     voxel;
-  } step_t;
+  } request_t;
 
   typedef struct packed {
     step_t     step;
     position_t next;
   } move_t;
 
-  logic      take;
   logic      take_layer;
+  logic      renew;
+  logic      move_on;
   logic      live;
   logic      gated_clk;
   job_t      job;
   layer_t    layer;
   job_t      queued_job;
   layer_t    queued_layer;
+  layer_t    opening_layer;
   position_t origin;
+  move_t     origin_move;
+  move_t     second_move;
+  position_t second_place;
+  position_t third_place;
+  request_t  first_step;
+  step_t     second_step;
   position_t position;
   move_t     running;
-  move_t     opening_first;
-  move_t     opening_second;
-  step_t     current;
+  request_t  current;
   step_t     following;
+  step_t     spare;
+  logic      spare_valid;
+  logic      took;
+  logic      advanced;
+  logic      issued_pad;
+  logic [TAP_W-1:0]   issued_tap;
+  logic [VOXEL_W-1:0] issued_voxel;
 
-  // read offset from the output voxel
-  function automatic logic [7:0] shift(
-    input logic [1:0] x,
-    input logic [1:0] y,
-    input logic [1:0] z,
-    input logic [2:0] low,
-    input logic [2:0] high,
-    input logic [7:0] row,
-    input logic [7:0] layer_size
-  );
-    logic       x_low;
-    logic       x_high;
-    logic       y_low;
-    logic       y_on;
-    logic       z_low;
-    logic       z_on;
-    logic [7:0] x_term;
-    logic [7:0] y_term;
-    logic [7:0] z_term;
-    x_low = x == 2'd0 && low[0];
-    x_high = x == 2'd2 && high[0];
-    y_low = y == 2'd0 && low[1];
-    y_on = y_low || (y == 2'd2 && high[1]);
-    z_low = z == 2'd0 && low[2];
-    z_on = z_low || (z == 2'd2 && high[2]);
-    x_term = {{7{x_low}}, x_low | x_high};
-    y_term = {8{y_on}} & (row ^ {8{y_low}});
-    z_term = {8{z_on}} & (layer_size ^ {8{z_low}});
-    return x_term + y_term + z_term + 8'(y_low) + 8'(z_low);
+  // the request of a step whose offset is still in two parts
+  function automatic request_t settle(input step_t ahead);
+    request_t   result;
+    logic [7:0] offset;
+    offset = ahead.sum + ahead.carry;
+    result.read = ahead.read;
+    result.bank = ahead.bank;
+    result.address = {offset[7] | ahead.high, offset[6:0]};
+    result.last = ahead.last;
+    result.pad = ahead.pad;
+    return result;
   endfunction
 
   // the request at a position and the position after it
@@ -132,28 +148,36 @@ module dce_bank_generator
     input job_t      this_job,
     input layer_t    this_layer
   );
-    move_t      move;
-    logic       a_first;
-    logic       b_first;
-    logic       c_first;
-    logic       a_end;
-    logic       b_end;
-    logic       c_end;
-    logic       voxel_end;
-    logic       sweep_end;
-    logic       last;
-    logic [2:0] phase_next;
-    logic       phase_step;
-    logic       in_slab;
-    logic [2:0] target;
-    logic [7:0] offset;
-    logic [1:0] tap_x_next;
-    logic [1:0] tap_y_next;
-    logic [1:0] tap_z_next;
-    logic [7:0] delta_sweep;
-    logic [7:0] delta_phase;
-    logic [7:0] row_size;
+    move_t           move;
+    logic            a_first;
+    logic            b_first;
+    logic            c_first;
+    logic            a_end;
+    logic            b_end;
+    logic            c_end;
+    logic            voxel_end;
+    logic            sweep_end;
+    logic            last;
+    logic [2:0]      phase_next;
+    logic            phase_step;
+    logic            in_slab;
+    logic [2:0]      target;
+    logic [7:0]      row_size;
     logic [3:0][7:0] plane;
+    logic            x_low;
+    logic            x_high;
+    logic            y_low;
+    logic            y_on;
+    logic            z_low;
+    logic            z_on;
+    logic [7:0]      x_term;
+    logic [7:0]      y_term;
+    logic [7:0]      z_term;
+    logic [7:0]      partial_sum;
+    logic [7:0]      partial_carry;
+    logic [1:0]      tap_x_next;
+    logic [1:0]      tap_y_next;
+    logic [1:0]      tap_z_next;
 
     // position in the phase
     a_first = here.a == 4'd0;
@@ -177,15 +201,34 @@ module dce_bank_generator
             & ~(here.tap_y == 2'd2 & this_job.high_enable[1] & b_end)
             & ~(here.tap_z == 2'd0 & this_job.low_enable[2] & c_first)
             & ~(here.tap_z == 2'd2 & this_job.high_enable[2] & c_end);
-    target = this_job.class_id ^ ({here.tap_z != 2'd1, here.tap_y != 2'd1, here.tap_x != 2'd1} & {3{this_layer.flip}});
-    offset = here.voxel + here.delta;
+    target = this_job.class_id
+           ^ ({here.tap_z != 2'd1, here.tap_y != 2'd1, here.tap_x != 2'd1} & {3{this_layer.flip}});
+
+    // The read offset from the output voxel depends only on the tap and the
+    // phase. It is reduced with the voxel to a sum and a carry vector, the
+    // carry-ins of the two negated terms entering the free low carry bits.
+    row_size = 8'(here.phase[0] ? this_layer.u_size[1] : this_layer.u_size[0]);
+    plane = this_layer.plane;
+    x_low = here.tap_x == 2'd0 && this_job.low_enable[0];
+    x_high = here.tap_x == 2'd2 && this_job.high_enable[0];
+    y_low = here.tap_y == 2'd0 && this_job.low_enable[1];
+    y_on = y_low || (here.tap_y == 2'd2 && this_job.high_enable[1]);
+    z_low = here.tap_z == 2'd0 && this_job.low_enable[2];
+    z_on = z_low || (here.tap_z == 2'd2 && this_job.high_enable[2]);
+    x_term = {{7{x_low}}, x_low | x_high};
+    y_term = {8{y_on}} & (row_size ^ {8{y_low}});
+    z_term = {8{z_on}} & (plane[here.phase[1:0]] ^ {8{z_low}});
+    partial_sum = here.voxel ^ y_term ^ z_term;
+    partial_carry = (((here.voxel & y_term) | (here.voxel & z_term) | (y_term & z_term)) << 1) | 8'(y_low);
+
     move.step.read = ~here.padding & in_slab;
     move.step.bank = BANKS'(1) << target;
-    move.step.address = {offset[7] | this_layer.base, offset[6:0]};
+    move.step.high = this_layer.base;
+    move.step.sum = partial_sum ^ partial_carry ^ x_term;
+    move.step.carry = (((partial_sum & partial_carry) | (partial_sum & x_term) | (partial_carry & x_term)) << 1)
+                    | 8'(z_low);
     move.step.last = last;
     move.step.pad = here.padding;
-    move.step.tap = here.tap;
-    move.step.voxel = here.voxel;
 
     // tap of the next sweep
     tap_x_next = here.tap_x == 2'd2 ? 2'd0 : here.tap_x + 1'b1;
@@ -198,29 +241,18 @@ module dce_bank_generator
       end
     end
 
-    // Offsets of the next sweep and of the next phase are formed from the
-    // position alone, so the step's own outcome only selects among them.
-    delta_sweep = shift(tap_x_next, tap_y_next, tap_z_next, this_job.low_enable, this_job.high_enable,
-                        8'(this_layer.u_size[0]), this_layer.plane[0]);
-    row_size = 8'(phase_next[0] ? this_layer.u_size[1] : this_layer.u_size[0]);
-    plane = this_layer.plane;
-    delta_phase = shift(here.tap_x, here.tap_y, here.tap_z, this_job.low_enable, this_job.high_enable,
-                        row_size, plane[phase_next[1:0]]);
-
     // position after the step
     move.next = here;
     move.next.voxel = sweep_end ? '0 : here.voxel + 1'b1;
     move.next.padding = ~sweep_end & (here.padding | voxel_end);
     if (phase_step) begin
       move.next.phase = phase_next;
-      move.next.delta = delta_phase;
     end
     if (sweep_end) begin
       move.next.tap = last ? '0 : here.tap + 1'b1;
       move.next.tap_x = tap_x_next;
       move.next.tap_y = tap_y_next;
       move.next.tap_z = tap_z_next;
-      move.next.delta = delta_sweep;
     end
     if (!here.padding) begin
       move.next.a = a_end ? '0 : here.a + 1'b1;
@@ -235,15 +267,12 @@ module dce_bank_generator
   endfunction
 
   // settings of the queued round
-  // At dilation 1 the displacement along an axis depends on the class parity.
-  always_comb begin
-    queued_job.class_id = next_class;
-    queued_job.low_enable = next_dilation == DIL_1 ? ~next_class : 3'b111;
-    queued_job.high_enable = next_dilation == DIL_1 ? next_class : 3'b111;
-  end
+  assign queued_job.class_id = next_class;
+  assign queued_job.low_enable = next_low_enable;
+  assign queued_job.high_enable = next_high_enable;
 
   always_comb begin
-    queued_layer.flip = next_dilation == DIL_1;
+    queued_layer.flip = next_flip;
     queued_layer.base = next_base;
     queued_layer.u_size = next_u_size;
     queued_layer.u_last = next_u_last;
@@ -254,17 +283,40 @@ module dce_bank_generator
     queued_layer.sweep_last = next_sweep_last;
   end
 
-  // first three steps of the queued job
+  // The first steps of a job never end a sweep, which has at least MIN_SWEEP
+  // steps, so they skip the compare with the queued sweep length.
   always_comb begin
-    origin = '0;
-    origin.delta = shift(2'd0, 2'd0, 2'd0, queued_job.low_enable, queued_job.high_enable,
-                         8'(next_u_size[0]), next_plane[0]);
+    opening_layer = queued_layer;
+    opening_layer.sweep_last = '1;
   end
 
-  assign opening_first = walk(origin, queued_job, queued_layer);
-  assign opening_second = walk(opening_first.next, queued_job, queued_layer);
+  // The queued job's first three steps are formed in the two cycles after
+  // the queue is loaded, the positions first and the requests, which need
+  // the plane sizes, a cycle later. A take then loads registers only.
+  assign origin = '0;
+  assign origin_move = walk(origin, queued_job, opening_layer);
+  assign second_move = walk(second_place, queued_job, opening_layer);
+
+  always_ff @(posedge clk) begin
+    second_place <= origin_move.next;
+    third_place <= second_move.next;
+    first_step <= settle(origin_move.step);
+    second_step <= second_move.step;
+  end
 
   // the position two steps ahead of the current request
+  always_comb begin
+    layer.flip = layer_flip;
+    layer.base = layer_base;
+    layer.u_size = layer_u_size;
+    layer.u_last = layer_u_last;
+    layer.v_last = layer_v_last;
+    layer.w_last = layer_w_last;
+    layer.plane = layer_plane;
+    layer.phase_mask = layer_phase_mask;
+    layer.sweep_last = layer_sweep_last;
+  end
+
   assign running = walk(position, job, layer);
 
   // request
@@ -275,29 +327,11 @@ module dce_bank_generator
   assign bank = current.bank;
   assign address = current.address;
 
-  // step sideband
-  assign step_pad = current.pad;
-  assign step_first = current.voxel == '0;
-  assign step_tap = current.tap;
-  assign step_voxel = current.pad ? '0 : current.voxel;
-
-  // Only rounds of one layer follow each other without a gap, so a generator
-  // takes just the class at the last step of its job and the layer's
-  // settings while it is idle.
+  // An idle generator reloads its steps from the queued round in every
+  // cycle, and a busy one at the last step of its job.
   assign take_layer = ready & ~busy;
-  assign take = take_layer | (advance & job_last & ready);
-
-  always_ff @(posedge clk) begin
-    if (take) begin
-      job <= queued_job;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (take_layer) begin
-      layer <= queued_layer;
-    end
-  end
+  assign renew = take_layer | (job_last & ready);
+  assign move_on = take_layer | advance;
 
   // request pipeline
   dce_clock_gate u_gate (
@@ -308,19 +342,80 @@ module dce_bank_generator
     .gated_clk(gated_clk)
   );
 
-  // The running position wraps past the end of a job with the old class and
-  // settings. Every job begins with a take that reloads the whole pipeline
-  // from the queued round, so none of those steps is ever issued.
+  // The current and the following step are registered and a third waits in
+  // spare when the generator does not move. The position runs on whenever
+  // spare is free, so the grant only selects among registered steps and the
+  // counters never wait for it.
   always_ff @(posedge gated_clk) begin
-    if (take) begin
-      current <= opening_first.step;
-      following <= opening_second.step;
-      position <= opening_second.next;
-    end else if (advance) begin
-      current <= following;
-      following <= running.step;
+    if (move_on) begin
+      current <= renew ? first_step : settle(following);
+      following <= renew ? second_step : spare_valid ? spare : running.step;
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    if (!spare_valid) begin
+      spare <= running.step;
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    if (!rst_n) begin
+      spare_valid <= 1'b1;
+    end else begin
+      spare_valid <= ~move_on;
+    end
+  end
+
+  // From the moment a job's last step is presented with the next round
+  // queued, the position and the class wait at the queued job's third step,
+  // so they are in place whenever the take comes. The steps formed past the
+  // end of a job are never issued, since the take replaces them.
+  always_ff @(posedge gated_clk) begin
+    if (renew) begin
+      position <= third_place;
+    end else if (!spare_valid) begin
       position <= running.next;
     end
   end
+
+  always_ff @(posedge clk) begin
+    if (renew) begin
+      job <= queued_job;
+    end
+  end
+
+  // Tap and voxel of the step issued in the previous cycle, for the step
+  // sideband. They count on the registered advance, so that the steps in the
+  // pipeline carry neither.
+  always_ff @(posedge gated_clk) begin
+    if (!rst_n) begin
+      took <= 1'b0;
+      advanced <= 1'b0;
+    end else begin
+      took <= take_layer | (advance & job_last & ready);
+      advanced <= advance;
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    issued_pad <= current.pad;
+    if (took) begin
+      issued_tap <= '0;
+      issued_voxel <= '0;
+    end else if (advanced) begin
+      if (issued_voxel == layer.sweep_last) begin
+        issued_tap <= issued_tap + 1'b1;
+        issued_voxel <= '0;
+      end else begin
+        issued_voxel <= issued_voxel + 1'b1;
+      end
+    end
+  end
+
+  assign step_pad = issued_pad;
+  assign step_first = issued_voxel == '0;
+  assign step_tap = issued_tap;
+  assign step_voxel = issued_pad ? '0 : issued_voxel;
 
 endmodule

@@ -155,7 +155,8 @@ module dce_result
   assign queue_write = layer_push;
   assign queue_read = form && beat_last;
   assign layer_room = queue_count != 2'(LAYER_QUEUE_DEPTH);
-  assign beat_last = beat_index == queue_last[0];
+  // An empty queue holds no layer, so its unwritten entry must not reach res_tlast.
+  assign beat_last = queue_count != 2'd0 && beat_index == queue_last[0];
 
   always_ff @(posedge clk_core) begin
     if (!rst_n) begin

@@ -24,21 +24,17 @@ module dce_sequencer
   output logic [3:0]    slot_states,
   output logic [1:0]    start_pending,
 
-  output logic          act_valid,
-  output logic          act_slot,
+  output logic          act_start,
   output logic [14:0]   act_extent,
   output logic [8:0]    act_voxels,
   output logic [1:0]    act_dilation,
   output logic          act_base,
   input  logic          act_complete,
-  input  logic          act_complete_slot,
 
-  output logic          wgt_valid,
-  output logic          wgt_slot,
+  output logic          wgt_start,
   output logic          wgt_half,
   output logic          wgt_four_outputs,
   input  logic          wgt_complete,
-  input  logic          wgt_complete_slot,
 
   output logic          layer_start,
   output logic          layer_wgt_half,
@@ -102,8 +98,21 @@ module dce_sequencer
   logic [1:0]  act_want;
   logic [1:0]  wgt_want;
   logic [1:0]  act_mask [2];
+  logic        act_choice;
+  logic        wgt_choice;
   logic        act_clear;
   logic        wgt_clear;
+  logic        act_issue;
+  logic        wgt_issue;
+  logic        act_busy;
+  logic        wgt_busy;
+  logic        act_slot;
+  logic        wgt_slot;
+  logic        act_complete_seen;
+  logic        wgt_complete_seen;
+  logic        clear_issue;
+  logic        act_request_clk;
+  logic        layer_clk;
 
   run_state_t  run_state;
   logic        run_slot;
@@ -143,7 +152,7 @@ module dce_sequencer
 
   assign load_accept = command_valid && command_op == OP_LOAD && command_code == RESP_OK[2:0];
   assign start_accept = command_valid && command_op == OP_START && command_code == RESP_OK[2:0];
-  assign clear_flags = command_valid && command_op == OP_CLEAR;
+  assign clear_issue = command_valid && command_op == OP_CLEAR;
 
   // slot descriptors
   for (genvar s = 0; s < 2; s++) begin : g_slot
@@ -212,10 +221,10 @@ module dce_sequencer
         act_done[s] <= 1'b0;
         wgt_done[s] <= 1'b0;
       end else begin
-        if (act_complete && act_complete_slot == 1'(s)) begin
+        if (act_complete_seen && act_slot == 1'(s)) begin
           act_done[s] <= 1'b1;
         end
-        if (wgt_complete && wgt_complete_slot == 1'(s)) begin
+        if (wgt_complete_seen && wgt_slot == 1'(s)) begin
           wgt_done[s] <= 1'b1;
         end
       end
@@ -253,19 +262,76 @@ module dce_sequencer
   // Each stream serves the older loading slot whose part is incomplete. A
   // slot holds its halves from LOAD until it is FREE, and of two slots that
   // want one half the older holds it.
-  assign act_slot = &act_want ? load_older : act_want[1];
-  assign act_clear = state[!act_slot] == SLOT_FREE || load_older == act_slot || (act_mask[act_slot] & act_mask[!act_slot]) == 2'b00;
-  assign act_valid = |act_want && act_clear;
-  assign act_extent = extent[act_slot];
-  assign act_voxels = voxels[act_slot];
-  assign act_dilation = dilation[act_slot];
-  assign act_base = act_half[act_slot] == HALF_HIGH;
+  assign act_choice = &act_want ? load_older : act_want[1];
+  assign act_clear = state[!act_choice] == SLOT_FREE || load_older == act_choice || (act_mask[act_choice] & act_mask[!act_choice]) == 2'b00;
+  assign act_issue = |act_want && act_clear && !act_busy;
 
-  assign wgt_slot = &wgt_want ? load_older : wgt_want[1];
-  assign wgt_clear = state[!wgt_slot] == SLOT_FREE || load_older == wgt_slot || wgt_halves[wgt_slot] != wgt_halves[!wgt_slot];
-  assign wgt_valid = |wgt_want && wgt_clear;
-  assign wgt_half = wgt_halves[wgt_slot];
-  assign wgt_four_outputs = four_outputs[wgt_slot];
+  assign wgt_choice = &wgt_want ? load_older : wgt_want[1];
+  assign wgt_clear = state[!wgt_choice] == SLOT_FREE || load_older == wgt_choice || wgt_halves[wgt_choice] != wgt_halves[!wgt_choice];
+  assign wgt_issue = |wgt_want && wgt_clear && !wgt_busy;
+
+  // stream requests
+  // Signals to and from the north channel run register to register, so a
+  // request acts two edges after its issue and a completion returns two
+  // edges after the event. A stream takes no new request until its
+  // completion is back, which keeps the fields static for the north copies.
+  always_ff @(posedge clk_core) begin
+    if (!rst_n) begin
+      act_complete_seen <= 1'b0;
+      wgt_complete_seen <= 1'b0;
+    end else begin
+      act_complete_seen <= act_complete;
+      wgt_complete_seen <= wgt_complete;
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (!rst_n) begin
+      act_busy <= 1'b0;
+      wgt_busy <= 1'b0;
+      act_start <= 1'b0;
+      wgt_start <= 1'b0;
+      clear_flags <= 1'b0;
+    end else begin
+      if (act_issue) begin
+        act_busy <= 1'b1;
+      end else if (act_complete_seen) begin
+        act_busy <= 1'b0;
+      end
+      if (wgt_issue) begin
+        wgt_busy <= 1'b1;
+      end else if (wgt_complete_seen) begin
+        wgt_busy <= 1'b0;
+      end
+      act_start <= act_issue;
+      wgt_start <= wgt_issue;
+      clear_flags <= clear_issue;
+    end
+  end
+
+  dce_clock_gate u_act_request_gate (
+    .clk(clk_core),
+    .rst_n(rst_n),
+    .enable(act_issue),
+    .test_enable(scan_en),
+    .gated_clk(act_request_clk)
+  );
+
+  always_ff @(posedge act_request_clk) begin
+    act_slot <= act_choice;
+    act_extent <= extent[act_choice];
+    act_voxels <= voxels[act_choice];
+    act_dilation <= dilation[act_choice];
+    act_base <= act_half[act_choice] == HALF_HIGH;
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (wgt_issue) begin
+      wgt_slot <= wgt_choice;
+      wgt_half <= wgt_halves[wgt_choice];
+      wgt_four_outputs <= four_outputs[wgt_choice];
+    end
+  end
 
   // layer run
   assign next_slot = pending[start_older] ? start_older : !start_older;
@@ -375,15 +441,37 @@ module dce_sequencer
   assign round_dilation = dilation[run_slot];
   assign round_base = act_half[run_slot] == HALF_HIGH;
 
+  // layer fields
+  // They load at the edge that raises layer_start, from the slot about to
+  // run, so the tiles sample them with it and the path to the north tiles
+  // starts at a register.
+  dce_clock_gate u_layer_gate (
+    .clk(clk_core),
+    .rst_n(rst_n),
+    .enable(begin_run),
+    .test_enable(scan_en),
+    .gated_clk(layer_clk)
+  );
+
+  always_ff @(posedge layer_clk) begin
+    layer_wgt_half <= wgt_halves[next_slot];
+  end
+
   // Tiles 2 and 3 take output pair 1 when the layer has four outputs.
-  assign layer_wgt_half = wgt_halves[run_slot];
-
   for (genvar g = 0; g < TILES; g++) begin : g_tile_fields
-    logic pair;
+    logic        pair;
+    logic [31:0] tile_qmul;
+    logic [9:0]  tile_qshift;
 
-    assign pair = g >= 2 && run_four_outputs;
-    assign layer_qmul[32*g +: 32] = pair ? qmul[run_slot][63:32] : qmul[run_slot][31:0];
-    assign layer_qshift[10*g +: 10] = pair ? qshift[run_slot][19:10] : qshift[run_slot][9:0];
+    assign pair = g >= 2 && four_outputs[next_slot];
+
+    always_ff @(posedge layer_clk) begin
+      tile_qmul <= pair ? qmul[next_slot][63:32] : qmul[next_slot][31:0];
+      tile_qshift <= pair ? qshift[next_slot][19:10] : qshift[next_slot][9:0];
+    end
+
+    assign layer_qmul[32*g +: 32] = tile_qmul;
+    assign layer_qshift[10*g +: 10] = tile_qshift;
   end
 
 endmodule

@@ -10,12 +10,10 @@ module dce_weight_loader
   output logic          wgt_tready,
   input  logic          wgt_tlast,
 
-  input  logic          serve_valid,
-  input  logic          serve_slot,
+  input  logic          serve_start,
   input  logic          serve_half,
   input  logic          serve_four_outputs,
   output logic          complete,
-  output logic          complete_slot,
 
   input  logic          clear_flag,
   output logic          tlast_error,
@@ -29,9 +27,12 @@ module dce_weight_loader
   localparam int BUFFER_DEPTH = 2;
   localparam int QUEUE_CREDITS = 4;
 
-  logic          loading;
+  logic          start_seen;
+  logic          clear_seen;
   logic          half;
   logic          four_outputs;
+  logic          loading;
+  logic          last_send;
   logic [7:0]    remaining;
   logic          beat_valid;
   logic [63:0]   beat_data;
@@ -72,9 +73,35 @@ module dce_weight_loader
     end
   end
 
+  // sequencer input registers
+  // The sequencer holds the fields from a request until its completion has
+  // come back, so these copies need no enable.
+  always_ff @(posedge clk_core) begin
+    if (!rst_n) begin
+      start_seen <= 1'b0;
+      clear_seen <= 1'b0;
+    end else begin
+      start_seen <= serve_start;
+      clear_seen <= clear_flag;
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    half <= serve_half;
+    four_outputs <= serve_four_outputs;
+  end
+
   // layer control
   assign last_word = word == 7'(WORDS_PER_LAYER - 1) && (pair || !four_outputs);
-  assign complete = send && last_word;
+  assign last_send = send && last_word;
+
+  always_ff @(posedge clk_core) begin
+    if (!rst_n) begin
+      complete <= 1'b0;
+    end else begin
+      complete <= last_send;
+    end
+  end
 
   always_ff @(posedge clk_core) begin
     if (!rst_n) begin
@@ -83,13 +110,13 @@ module dce_weight_loader
       word <= '0;
       pair <= 1'b0;
     end else begin
-      if (!loading && serve_valid) begin
+      if (start_seen) begin
         loading <= 1'b1;
-        remaining <= serve_four_outputs ? 8'(2 * WORDS_PER_LAYER) : 8'(WORDS_PER_LAYER);
+        remaining <= four_outputs ? 8'(2 * WORDS_PER_LAYER) : 8'(WORDS_PER_LAYER);
         word <= '0;
         pair <= 1'b0;
       end else begin
-        if (complete) begin
+        if (last_send) begin
           loading <= 1'b0;
         end
         if (beat_valid) begin
@@ -108,19 +135,11 @@ module dce_weight_loader
   end
 
   always_ff @(posedge clk_core) begin
-    if (!loading && serve_valid) begin
-      complete_slot <= serve_slot;
-      half <= serve_half;
-      four_outputs <= serve_four_outputs;
-    end
-  end
-
-  always_ff @(posedge clk_core) begin
     if (!rst_n) begin
       tlast_error <= 1'b0;
     end else if (beat_valid && beat_last != (remaining == 8'd1)) begin
       tlast_error <= 1'b1;
-    end else if (clear_flag) begin
+    end else if (clear_seen) begin
       tlast_error <= 1'b0;
     end
   end

@@ -77,21 +77,17 @@ module hadar_dce
   logic          act_tlast_error;
   logic          wgt_tlast_error;
 
-  logic          act_valid;
-  logic          act_slot;
+  logic          act_start;
   logic [14:0]   act_extent;
   logic [8:0]    act_voxels;
   logic [1:0]    act_dilation;
   logic          act_base;
   logic          act_complete;
-  logic          act_complete_slot;
 
-  logic          wgt_valid;
-  logic          wgt_slot;
+  logic          wgt_start;
   logic          wgt_half;
   logic          wgt_four_outputs;
   logic          wgt_complete;
-  logic          wgt_complete_slot;
 
   logic          fill_start;
   logic [14:0]   fill_extent;
@@ -246,20 +242,16 @@ module hadar_dce
     .clear_flags(clear_flags),
     .slot_states(slot_states),
     .start_pending(start_pending),
-    .act_valid(act_valid),
-    .act_slot(act_slot),
+    .act_start(act_start),
     .act_extent(act_extent),
     .act_voxels(act_voxels),
     .act_dilation(act_dilation),
     .act_base(act_base),
     .act_complete(act_complete),
-    .act_complete_slot(act_complete_slot),
-    .wgt_valid(wgt_valid),
-    .wgt_slot(wgt_slot),
+    .wgt_start(wgt_start),
     .wgt_half(wgt_half),
     .wgt_four_outputs(wgt_four_outputs),
     .wgt_complete(wgt_complete),
-    .wgt_complete_slot(wgt_complete_slot),
     .layer_start(layer_start),
     .layer_wgt_half(layer_wgt_half),
     .layer_qmul(layer_qmul),
@@ -285,14 +277,12 @@ module hadar_dce
     .act_tvalid(act_tvalid),
     .act_tready(act_tready),
     .act_tlast(act_tlast),
-    .serve_valid(act_valid),
-    .serve_slot(act_slot),
+    .serve_start(act_start),
     .serve_extent(act_extent),
     .serve_voxels(act_voxels),
     .serve_dilation(act_dilation),
     .serve_base(act_base),
     .complete(act_complete),
-    .complete_slot(act_complete_slot),
     .clear_flag(clear_flags),
     .tlast_error(act_tlast_error),
     .fill_start(fill_start),
@@ -313,12 +303,10 @@ module hadar_dce
     .wgt_tvalid(wgt_tvalid),
     .wgt_tready(wgt_tready),
     .wgt_tlast(wgt_tlast),
-    .serve_valid(wgt_valid),
-    .serve_slot(wgt_slot),
+    .serve_start(wgt_start),
     .serve_half(wgt_half),
     .serve_four_outputs(wgt_four_outputs),
     .complete(wgt_complete),
-    .complete_slot(wgt_complete_slot),
     .clear_flag(clear_flags),
     .tlast_error(wgt_tlast_error),
     .wgt_wr_valid(wgt_wr_valid),

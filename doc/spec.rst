@@ -190,7 +190,9 @@ was first written plainly, with the bank and the in-slab test computed from
 the counter in the cycle of the request, and then restructured. In the
 restructured form each generator holds in registers the bank, word address
 and in-slab flag of its current request and of the next one, and computes
-the one after that a cycle early. The loop is then the registered one-hot
+the one after that a cycle early. The next requests hold their word
+address as a sum and a carry, which are added when the request becomes the
+current one. The loop is then the registered one-hot
 banks, the compare, the priority select and the advance mux. Both forms give
 the same grants in the same cycles. The placed slack of each form is
 recorded in runs/ and in the hand-off.

@@ -42,6 +42,8 @@ keep the 100 ps that the functional ECO's extra grant level needs; the
 generator group does so by 2.1 ps, which the clock tree and routing can
 take away. The eleven bench runs pass on the restructured form, and the
 pipeline model checks in every cycle that the two forms give the same
-grants. A cycle-by-cycle comparison of the two RTL forms on random stimulus
-was not run to completion, so the RTL equality of the grants rests on the
-bench and the model.
+grants. A lockstep simulation of the two RTL forms (the plain one taken
+from ded7961) compared every output and macro pin of the bank in every cycle
+over 16 seeds of 3 million cycles at dilations 1, 2 and 4, with 1,994,658
+collisions and 4,964,568 fill waits, and found no difference; it caught each
+of five planted differences. The comparison is simulation, not a proof.

@@ -68,13 +68,13 @@ judges a level.
 - doc/verification.rst: the testbench runs
 - doc/timing.rst, doc/floorplan.rst: constraints, budgets, derates, outlines and power grid
 
-## Status at commit 1535639 and later
+## Status at commit 418167a
 
 Closed:
 - the specification, interface manual, review table, Murphi models and the reference model;
 - the full-size RTL of all three levels; all eleven bench runs pass, and mutants pass at the tile and the top;
 - every level placed on its designed floorplan at 1.0 GHz with positive slack at SS;
-- the plain and restructured loop slacks recorded.
+- the plain and restructured loop slacks recorded, and a lockstep simulation of both forms showing the same outputs.
 
 Open:
 - `dce_bank:mutants` (signoff/pending): 25 of 30 mutants caught; the survivors lie in the arbiter's conflict logic, which the ports cannot reach in the base revision because the generators stay in step. A bench of the bank's own that drives its stall inputs is next.

@@ -60,3 +60,22 @@ set_output_delay {*}$outside -min 0 [get_ports scan_out*]
 # the shift period here, so that repair does not buffer its tree for the functional period.
 set_multicycle_path -setup 10 -from [get_ports scan_en]
 set_multicycle_path -hold 9 -from [get_ports scan_en]
+
+# The arbitration loop (the generators' registers, and each bank's address, enable and write registers beside its
+# macro) keeps 100 ps of setup slack at SS, which the functional ECO may spend. The flow gives those registers' clock
+# pins 100 ps more setup uncertainty than the rest; sign-off's SDCs do not, and flow/loop_report.tcl measures the
+# margin against them. The partition's views are written without it, since the top would read it into the ports'
+# setup arcs.
+if {![info exists ::env(VIEW_CORNER)]} {
+  set loop_clock_pins {}
+  foreach register [all_registers -cells] {
+    if {[regexp {^g_generator\[\d+\]\.u_generator\.|^(g_bank\[\d+\]\.u_sram\.(addr|ce|we)|bank_(address|ce|we))\[?} \
+        [get_full_name $register]]} {
+      lappend loop_clock_pins {*}[get_pins -of_objects $register -filter "name == CLK"]
+    }
+  }
+  if {![llength $loop_clock_pins]} {
+    error "dce_bank_flow.sdc: no register of the arbitration loop found"
+  }
+  set_clock_uncertainty -setup 130 $loop_clock_pins
+}

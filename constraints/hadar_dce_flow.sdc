@@ -74,6 +74,11 @@ set_false_path -hold -from [get_clocks clk_cfg] -to [get_clocks clk_core]
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_cfg]
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_cfg]
 
+# scan_en is timed on clk_core, so its paths to the scan enables of the clk_cfg registers would take the crossing's
+# 1000 ps bound above. It switches only between shift clocks, and sign-off holds it constant in both modes, so the
+# flow gives those paths the shift period of clk_cfg instead.
+set_max_delay 10000 -ignore_clock_latency -from [get_ports scan_en] -to [get_clocks clk_cfg]
+
 # The reset pins are asynchronous and enter only the first stage of their two-flop synchronizers. Bound each at its
 # input delay plus 600 ps inside the engine, without clock latency, and leave out hold.
 set_max_delay 1000 -ignore_clock_latency -from [get_ports rst_core_n]

@@ -235,10 +235,33 @@ pins are taken off before the tree is built and each is then connected to the
 leaf of its own clock net nearest to it. Tree buffers are LVT (BUFx4, BUFx8
 and BUFx12f), leaf clusters hold about 20 sinks within 40 um, and tree wires
 are estimated on M5, whose resistance is under half of what the platform
-assumes for clocks. At the top the partitions' clock pins are sinks whose
-insertion delay the tree builder reads from the partitions' timing views
-(their clock-tree-path arcs), so that the partitions' registers and the top's
-are balanced.
+assumes for clocks.
+
+The top builds its clk_core tree in three parts (flow/top_clock.tcl). The
+tree builder alone put the top's clock gates and the partitions' pins on one
+tree and delayed the ungated registers behind it, and over this floorplan its
+upper levels ran long unbuffered wires across the partitions: the top's
+registers spread from 305 to 786 ps (runs/top_clock_tree.rst).
+
+* Taps. The top's clock sinks are binned in squares of 60 um, ungated
+  registers and clock gates apart, and each bin gets a tap buffer at its
+  sinks' centre. The tree builder then builds only below the taps and the
+  clock gates (clock_tree_synthesis -clk_nets), and the clk_cfg tree.
+* Trunk. From a root buffer beside the clock port, a BUFx24 every 80 um on
+  the shortest path through the channels reaches every tap and a buffer
+  beside each partition's clock pin; paths that share a start share its
+  buffers.
+* Balance. Each tap's registers (for a clock gate's tap, the registers behind
+  the gates), and each partition's registers, taken as its pin's arrival plus
+  the mean of the early and late clock-tree-path arcs of its slow view, are
+  brought to the latest of them by LVT delay buffers ahead of the tap. Three
+  rounds measure at SS, the first assuming 25 ps a buffer.
+
+One register is clocked early on purpose: the core reset synchronizer's last
+stage, 100 ps ahead of the others at SS. It drives every partition's rst_n,
+the farthest tiles' pins lie about 300 um from it along the channels, and a
+partition's view leaves its reset 300 ps outside; on the common tree,
+u_tile0/rst_n missed setup by 78.9 ps at SS.
 
 Once the tree is built the SDC is read again, so that every port budget
 counts from the built tree's mean arrival, and setup is repaired at SS. Hold

@@ -8,27 +8,39 @@ set_wire_rc -clock -layer M5
 
 # The builder would put the SRAMs on a macro tree of their own, clocked well before the registers that feed them. Take
 # their clock pins off, build the register tree, then hang each SRAM on the leaf of its own clock net nearest to it.
+# At the top, the partitions' clock pins are held off as well, for the top's own trunk (flow/top_clock.tcl).
 set macro_clock_pins {clk rclk wclk}
 set held {}
+set partition_pins {}
 foreach inst [[block] getInsts] {
   set master [$inst getMaster]
-  if {![$master isBlock] || [$master getName] ni $macros} {
+  if {![$master isBlock]} {
     continue
   }
   foreach iterm [$inst getITerms] {
-    if {[[$iterm getMTerm] getName] in $macro_clock_pins && [$iterm getNet] ne "NULL"} {
+    if {[$iterm getNet] eq "NULL"} {
+      continue
+    }
+    if {[$master getName] in $macros && [[$iterm getMTerm] getName] in $macro_clock_pins} {
       lappend held [list $iterm [$iterm getNet]]
+      $iterm disconnect
+    } elseif {[$master getName] in $partitions && [[$iterm getMTerm] getName] eq "clk_core"} {
+      lappend partition_pins [list $iterm [$iterm getNet]]
       $iterm disconnect
     }
   }
 }
-puts "clock tree: [llength $held] SRAM clock pins held off the tree"
+puts "clock tree: [llength $held] SRAM clock pins and [llength $partition_pins] partition clock pins held off the tree"
 
 # Leaf buffers cluster about 20 sinks within 40 um. Tree buffers are LVT, for a short insertion delay.
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_root_buffer BUFx12f_ASAP7_75t_L
-clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -sink_clustering_enable \
-  -sink_clustering_size 20 -sink_clustering_max_diameter 40 -repair_clock_nets
+if {$level eq "top"} {
+  source flow/top_clock.tcl
+} else {
+  clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -sink_clustering_enable \
+    -sink_clustering_size 20 -sink_clustering_max_diameter 40 -repair_clock_nets
+}
 
 proc leaf_nets {net} {
   set found {}

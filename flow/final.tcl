@@ -1,5 +1,5 @@
 source flow/setup.tcl
-read_db $build/12_route.odb
+read_db $build/13_eco.odb
 
 # Fill every gap in the rows, with each flavour's own filler, then join the new cells' rails.
 filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}

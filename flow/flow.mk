@@ -131,9 +131,14 @@ $(FLOW_BUILD)/$(1)/12_route.odb: $(FLOW_BUILD)/$(1)/12_route.odb.sig
 	$$(call flow_run,$(1),12_route,detail_route)
 $(FLOW_BUILD)/$(1)/12_route.odb.sig: $(FLOW_BUILD)/$(1)/11_grt.odb flow/detail_route.tcl $(FLOW_COMMON)
 
+$(FLOW_BUILD)/$(1)/13_eco.odb: $(FLOW_BUILD)/$(1)/13_eco.odb.sig
+	$$(call flow_run,$(1),13_eco,route_eco)
+$(FLOW_BUILD)/$(1)/13_eco.odb.sig: $(FLOW_BUILD)/$(1)/12_route.odb flow/route_eco.tcl $(FLOW_COMMON) \
+    constraints/$$($(1)_DESIGN)_flow.sdc
+
 $(FLOW_BUILD)/$(1)/final.odb: $(FLOW_BUILD)/$(1)/final.odb.sig
 	$$(call flow_run,$(1),final,final)
-$(FLOW_BUILD)/$(1)/final.odb.sig: $(FLOW_BUILD)/$(1)/12_route.odb flow/final.tcl $(FLOW_COMMON)
+$(FLOW_BUILD)/$(1)/final.odb.sig: $(FLOW_BUILD)/$(1)/13_eco.odb flow/final.tcl $(FLOW_COMMON)
 
 $(FLOW_BUILD)/$(1)/final.def $(FLOW_BUILD)/$(1)/final.v $(FLOW_BUILD)/$(1)/final.spef: $(FLOW_BUILD)/$(1)/final.odb
 
@@ -164,6 +169,7 @@ $(1)-cts: $(FLOW_BUILD)/$(1)/9_cts.odb
 $(1)-hold: $(FLOW_BUILD)/$(1)/10_hold.odb
 $(1)-grt: $(FLOW_BUILD)/$(1)/11_grt.odb
 $(1)-route: $(FLOW_BUILD)/$(1)/12_route.odb
+$(1)-eco: $(FLOW_BUILD)/$(1)/13_eco.odb
 $(1)-final: $(FLOW_BUILD)/$(1)/final.odb
 $(1)-gds: $(FLOW_BUILD)/$(1)/final.gds
 
@@ -179,7 +185,7 @@ $(1)-check: $(FLOW_BUILD)/$(1)/8_place.odb flow/check_floorplan.tcl flow/plan.tc
 	$$(call flow_env,$(1)) $(OPENROAD) -no_init -no_splash -exit -threads $(FLOW_THREADS) flow/check_floorplan.tcl
 
 .PHONY: $(1)-synth $(1)-floorplan $(1)-pdn $(1)-scan $(1)-global_place $(1)-stitch $(1)-repair $(1)-place $(1)-report \
-  $(1)-check $(1)-cts $(1)-hold $(1)-grt $(1)-route $(1)-final $(1)-gds
+  $(1)-check $(1)-cts $(1)-hold $(1)-grt $(1)-route $(1)-eco $(1)-final $(1)-gds
 endef
 
 $(foreach level,tile bank top,$(eval $(call flow_level,$(level))))

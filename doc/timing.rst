@@ -244,8 +244,9 @@ upper levels ran long unbuffered wires across the partitions: the top's
 registers spread from 305 to 786 ps (runs/top_clock_tree.rst).
 
 * Taps. The top's clock sinks are binned in squares of 60 um, ungated
-  registers and clock gates apart, and each bin gets a tap buffer at its
-  sinks' centre. The tree builder then builds only below the taps and the
+  registers and clock gates apart, and gates also by the number of registers
+  behind them (up to 21, up to 70, more), since those get trees of different
+  depth. Each bin gets a tap buffer at its sinks' centre. The tree builder then builds only below the taps and the
   clock gates (clock_tree_synthesis -clk_nets), and the clk_cfg tree.
 * Trunk. From a root buffer beside the clock port, a BUFx24 every 80 um on
   the shortest path through the channels reaches every tap and a buffer

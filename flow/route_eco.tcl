@@ -2,7 +2,8 @@ source flow/setup.tcl
 
 # Hold on the routed database. Repair at 10_hold works from placement estimates, and the routed wires leave a few
 # endpoints a few ps short at FF. This stage extracts the routed block, reads the parasitics into both corners,
-# repairs hold against them and places only the new cells. Where it added any, the block is routed again.
+# repairs hold against them and places only the new cells, and the block is routed again. A block that meets hold
+# there is left as it is.
 load_stage_corners $build/12_route.odb
 routing_layers
 
@@ -25,6 +26,14 @@ proc report_both {label} {
 
 extract_into_corners 13_eco_before
 report_both before
+
+# A block that meets hold on its extracted wires is left as routed, since every repair here costs a whole routing.
+set worst_hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
+if {$worst_hold >= 0} {
+  puts [format "route eco: hold met (%.1f ps at worst), nothing to repair" $worst_hold]
+  save_stage 13_eco
+  exit
+}
 
 # Only new cells move: what was placed and routed is locked around the placement, and set back after it.
 set placed {}

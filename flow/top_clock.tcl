@@ -5,12 +5,13 @@
 # wires across the partitions. The first tree spread the registers from 305 to 786 ps (runs/top_clock_tree.rst). This
 # one is built in three parts:
 #
-# - taps: the top's clock sinks are binned by place, ungated registers and clock gates apart, and each bin gets a tap
-#   buffer at its sinks' centre. The tree builder then builds only below the taps and the gates (-clk_nets);
+# - taps: the top's clock sinks are binned by place, ungated registers and clock gates apart (and gates by the number
+#   of registers behind them), and each bin gets a tap buffer at its sinks' centre. The tree builder then builds only
+#   below the taps and the gates (-clk_nets);
 # - trunk: a buffer tree from the clock port along the channels to every tap and to a buffer beside each partition's
 #   clock pin, a buffer every trunk_step um on the shortest path round the partitions;
 # - balance: each tap's registers, and each partition's registers (its pin's arrival plus the insertion delay of its
-#   slow view), are brought to the latest of them by delay buffers ahead of the tap, measured at SS and corrected once.
+#   slow view), are brought to the latest of them by delay buffers ahead of the tap, measured at SS and corrected twice.
 #
 # Inputs from flow/clock_tree.tcl: the placed database with the partitions' clock pins already held off the net
 # (partition_pins: list of {iterm net}), clock_buffers and clock_root_buffer.
@@ -142,7 +143,9 @@ foreach iterm [$port_net getITerms] {
     continue
   }
   if {[string match ICG* $cell]} {
-    set kind gate
+    # Gates with more registers behind them get deeper trees, so gates are grouped by that count as well.
+    set fanout [llength [[[$inst findITerm GCLK] getNet] getITerms]]
+    set kind gate[expr {$fanout <= 21 ? 1 : ($fanout <= 70 ? 2 : 3)}]
   } elseif {[string match *DF* $cell] || [string match SDF* $cell]} {
     set kind reg
   } else {
@@ -230,7 +233,7 @@ dict for {key iterms} $bins {
   set registers {}
   foreach iterm $iterms {
     set inst [$iterm getInst]
-    if {[lindex $key 2] eq "gate"} {
+    if {[string match gate* [lindex $key 2]]} {
       set gated [[$inst findITerm GCLK] getNet]
       foreach load [$gated getITerms] {
         if {[$load isInputSignal]} {

@@ -77,5 +77,7 @@ if {![info exists ::env(VIEW_CORNER)]} {
   if {![llength $loop_clock_pins]} {
     error "dce_bank_flow.sdc: no register of the arbitration loop found"
   }
+  # A pin's uncertainty replaces its clock's for both checks, so the hold figure is set again with it.
   set_clock_uncertainty -setup 130 $loop_clock_pins
+  set_clock_uncertainty -hold 8 $loop_clock_pins
 }

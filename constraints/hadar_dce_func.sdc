@@ -76,7 +76,17 @@ set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk_core] -to [get_cl
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_cfg]
 
 # The reset pins are asynchronous and enter only the first stage of their two-flop synchronizers. Bound each at its
-# input delay plus 600 ps inside the engine, without clock latency, and leave out hold.
-set_max_delay 1000 -ignore_clock_latency -from [get_ports rst_core_n]
-set_max_delay 4600 -ignore_clock_latency -from [get_ports rst_cfg_n]
+# input delay plus 600 ps inside the engine, without clock latency, and leave out hold. The input delay counts from
+# the registers' mean clock arrival, which the bound therefore adds (the slowest corner's, where several are loaded;
+# none before the tree): with a fixed bound, a tree of 590 ps left the core reset 51 ps short.
+proc latest_mean_arrival {clock} {
+  lassign [::clock_arrival::measure $clock] name pins means
+  set latest 0.0
+  dict for {corner time} $means {
+    set latest [expr {max($latest, [sta::time_sta_ui $time])}]
+  }
+  return $latest
+}
+set_max_delay [expr {1000 + [latest_mean_arrival clk_core]}] -ignore_clock_latency -from [get_ports rst_core_n]
+set_max_delay [expr {4600 + [latest_mean_arrival clk_cfg]}] -ignore_clock_latency -from [get_ports rst_cfg_n]
 set_false_path -hold -from [get_ports {rst_core_n rst_cfg_n}]

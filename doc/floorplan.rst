@@ -161,8 +161,14 @@ Scan chains
 -----------
 
 Every flop is a scan flop (SDFH), swapped in after the floorplan and stitched
-by location after global placement. Flops are ordered in bands 5.4 um high,
-alternately east and west, and the order is cut into chains of equal length.
+by location after global placement. In a partition, flops are ordered in
+bands 5.4 um high, alternately east and west. The top's flops lie in the
+channels round the bank, and a band there would cross the bank, which leaves
+no horizontal track (nine scan nets overflowed there in a global route), so
+they are ordered round the ring of channels: the south channel west to east,
+the east channel and the channel between the east tiles (out along its lower
+half and back along its upper), the north channel east to west, then the
+west side likewise. The order is cut into chains of equal length.
 A chain whose last flop would be a synchronizer's first stage takes that flop
 one place in.
 

@@ -248,7 +248,7 @@ registers spread from 305 to 786 ps (runs/top_clock_tree.rst).
   behind them (up to 21, up to 70, more), since those get trees of different
   depth. Each bin gets a tap buffer at its sinks' centre. The tree builder then builds only below the taps and the
   clock gates (clock_tree_synthesis -clk_nets), and the clk_cfg tree.
-* Trunk. From a root buffer beside the clock port, a BUFx24 every 80 um on
+* Trunk. From a root buffer beside the clock port, a BUFx24 every 55 um on
   the shortest path through the channels reaches every tap and a buffer
   beside each partition's clock pin; paths that share a start share its
   buffers.
@@ -273,6 +273,34 @@ hold, so setup through the memories is read there with the typical late
 derate and is repaired again at SS after global routing. BUFx2 serves as the
 hold buffer, since the platform's HB delay cells are barred with the other
 fractional drives.
+
+Routed hold
+~~~~~~~~~~~
+
+Hold that routing takes away is repaired on the routed block
+(flow/route_eco.tcl, stage 13_eco). The stage extracts the block, reads it at
+FF alone with sign-off's port drivers, reads the SDC again once the
+parasitics are in (the port budgets count from the extracted tree) and the
+parasitics again after it. Read so, the tile's worst hold was -5.3 ps, the
+figure sign-off gave. A block that keeps 1 ps is left as routed; otherwise
+repair aims at 5 ps, only the new cells are placed, and the block is routed
+again from its updated guides. The router in this OpenROAD has no
+incremental mode: with the old wires kept, its first pass rerouted every net
+over them and the run broke (checkConnectivity, then a crash), so every
+signal wire is removed first.
+
+Loop margin in the flow
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The bank's flow SDC gives the clock pins of the arbitration loop's registers
+(the generators', and each bank's address, enable and write registers) 130 ps
+of setup uncertainty instead of 30, so that repair keeps 100 ps on the loop
+for the functional ECO. A pin's uncertainty replaces its clock's for both
+checks, so their hold uncertainty is set again to 8 ps; without that line
+hold repair missed the generators' scan paths by 4.7 ps at sign-off. Sign-off's
+SDCs do not have the extra margin, and flow/loop_report.tcl measures the
+loop against them. The partition's views are written without it, since the
+top would read it into the ports' setup arcs.
 
 Placed timing
 -------------

@@ -125,6 +125,12 @@ dict for {name entries} $memories {
     [$best getName] [microns $best_distance]]
   incr count
 }
+# Routed, a level-3 net of the bank's tree ran 70 um to a register at its far end, which saw 100.6 ps of clock slew
+# at TT against the limit of 60; the estimate on M5 had not shown it. The bank's clock wires are cut at 40 um. The
+# tile's routed tree met the limit (32.9 ps), and the top's trunk sets its own spacing.
+if {$level eq "bank"} {
+  repair_clock_nets -max_wire_length 40
+}
 global_connect
 
 detailed_placement

@@ -114,7 +114,7 @@ $(FLOW_BUILD)/$(1)/6_stitch.odb.sig: flow/spares.tcl
 
 $(FLOW_BUILD)/$(1)/9_cts.odb: $(FLOW_BUILD)/$(1)/9_cts.odb.sig
 	$$(call flow_run,$(1),9_cts,clock_tree)
-$(FLOW_BUILD)/$(1)/9_cts.odb.sig: $(FLOW_BUILD)/$(1)/8_place.odb flow/clock_tree.tcl $(FLOW_COMMON) \
+$(FLOW_BUILD)/$(1)/9_cts.odb.sig: $(FLOW_BUILD)/$(1)/8_place.odb flow/clock_tree.tcl flow/top_clock.tcl $(FLOW_COMMON) \
     constraints/$$($(1)_DESIGN)_flow.sdc
 
 $(FLOW_BUILD)/$(1)/10_hold.odb: $(FLOW_BUILD)/$(1)/10_hold.odb.sig

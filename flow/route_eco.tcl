@@ -1,35 +1,41 @@
-source flow/setup.tcl
-
 # Hold on the routed database. Repair at 10_hold works from placement estimates, and the routed wires leave a few
-# endpoints a few ps short at FF. This stage extracts the routed block, reads the parasitics into both corners,
-# repairs hold against them and places only the new cells, and the block is routed again. A block that meets hold
-# there is left as it is.
-load_stage_corners $build/12_route.odb
+# endpoints a few ps short at FF. This stage extracts the routed block and reads it at FF alone, as sign-off does. The
+# SDC is read again once
+# the parasitics are in, so that the port budgets count from the extracted tree, and the parasitics again after it,
+# since a load set after them is not seen until then. Where hold is missed, repair adds cells, only those are placed,
+# and the block is routed again. A block that meets hold is left as it is.
+set role fast
+source flow/setup.tcl
+load_built_stage $build/12_route.odb
 routing_layers
 
-proc extract_into_corners {name} {
-  global build platform
-  define_process_corner -ext_model_index 0 X
+# Sign-off drives the ports with the specification's cells (clocks BUFx8, other inputs BUFx2), which the flow SDC
+# leaves out for the partitions' views, so they are set here as well.
+define_process_corner -ext_model_index 0 X
+proc extract_and_read {name} {
+  global build platform sdc
   extract_parasitics -ext_model_file $platform/rcx_patterns.rules
   write_spef $build/$name.spef
-  foreach corner {slow fast} {
-    read_spef -corner $corner $build/$name.spef
-  }
+  read_spef $build/$name.spef
+  set_driving_cell -lib_cell BUFx8_ASAP7_75t_R -pin Y [get_ports -quiet {clk_core clk_cfg}]
+  set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs -no_clocks]
+  read_sdc $sdc
+  read_spef $build/$name.spef
 }
 
-proc report_both {label} {
-  puts "route eco $label:"
-  report_worst_slack -max -digits 1
+proc report_hold {label} {
+  puts "route eco $label, FF:"
   report_worst_slack -min -digits 1
-  report_tns -digits 1
+  report_checks -path_delay min -group_path_count 10 -format end -digits 1
 }
 
-extract_into_corners 13_eco_before
-report_both before
+extract_and_read 13_eco_before
+report_hold before
 
-# A block that meets hold on its extracted wires is left as routed, since every repair here costs a whole routing.
+# A block that keeps 1 ps of hold on its extracted wires is left as routed, since every repair here costs a whole
+# routing. Repair then aims at 5 ps.
 set worst_hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
-if {$worst_hold >= 0} {
+if {$worst_hold >= 1} {
   puts [format "route eco: hold met (%.1f ps at worst), nothing to repair" $worst_hold]
   save_stage 13_eco
   exit
@@ -54,9 +60,8 @@ foreach net [[block] getNets] {
 set cells_before [llength [[block] getInsts]]
 
 global_route -start_incremental
-# The stage keeps 5 ps in hand at FF for the difference between this extraction and sign-off's, and gives up no
-# setup for it.
-if {[catch {repair_timing -hold -hold_margin 5 -setup_margin 0 -max_utilization 85} message]} {
+# Setup is not read in this session; the hold buffers go on short paths, and sign-off judges setup on the result.
+if {[catch {repair_timing -hold -hold_margin 5 -max_utilization 85} message]} {
   if {![string match *RSZ-0060* $message]} {
     error $message
   }
@@ -94,7 +99,7 @@ if {$added} {
   detailed_route -droute_end_iter 64 -output_drc $build/reports/13_eco_drc.rpt -verbose 1
 }
 
-extract_into_corners 13_eco_after
-report_both after
+extract_and_read 13_eco_after
+report_hold after
 
 save_stage 13_eco

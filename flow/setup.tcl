@@ -130,12 +130,21 @@ proc dbu {value} {
 }
 
 # Partitions route to M6 and the top to M7, as the locked limits say. The global-route derating of a quarter on every
-# layer is also what the placer's congestion estimate reads.
+# layer is also what the placer's congestion estimate reads. At the top, the global router gives M7 no capacity over
+# the partitions (its M7 resources are about what the channels alone hold), so north-south wires must use the
+# channels, and four of them overflowed over the bank with the channels' vertical layers derated by a quarter. The
+# top's routing is about 20% used, so M3 and M5 are derated by 15% there and M7, which holds only long straight
+# wires, by 10%; the same placement then routed globally with no overflow.
 set routing_top_layer [dict get {tile M6 bank M6 top M7} $level]
 proc routing_layers {} {
-  global routing_top_layer
+  global routing_top_layer level
   set_routing_layers -signal M2-$routing_top_layer -clock M4-$routing_top_layer
   set_global_routing_layer_adjustment M2-$routing_top_layer 0.25
+  if {$level eq "top"} {
+    set_global_routing_layer_adjustment M3 0.15
+    set_global_routing_layer_adjustment M5 0.15
+    set_global_routing_layer_adjustment M7 0.10
+  }
 }
 
 # clock port of a register pin, back through clock gates and buffers

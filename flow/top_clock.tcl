@@ -20,7 +20,7 @@ set trunk_clock clk_core
 set trunk_buffer BUFx24_ASAP7_75t_L
 set tap_buffer BUFx12f_ASAP7_75t_L
 set pad_buffer BUFx4_ASAP7_75t_L
-set trunk_step 80.0
+set trunk_step 55.0
 set bin_size 60.0
 set grid_step 5.0
 
@@ -312,6 +312,11 @@ foreach inst [[block] getInsts] {
 set listed [concat [lmap net $tap_nets {$net getName}] $gated_nets clk_cfg]
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -sink_clustering_enable \
   -sink_clustering_size 20 -sink_clustering_max_diameter 40 -clk_nets [join $listed " "]
+
+# Some gates' registers spread along two channels (the sequencer's activation request gate from the south channel to
+# the north one): the builder left a 300 um wire in that gate's tree, with 423 ps of slew at FF at its far end. Clock
+# wires longer than 60 um get buffers, before the balance measures the taps.
+repair_clock_nets -max_wire_length 60
 detailed_placement
 
 # --- balance

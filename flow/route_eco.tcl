@@ -35,9 +35,10 @@ report_hold before
 # A block that keeps 1 ps of hold on its extracted wires is left as routed, since every repair here costs a whole
 # routing. Repair then aims at 5 ps.
 set worst_hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
+# Extraction drops the router's patches from the database, so the routed database is copied as it was read.
 if {$worst_hold >= 1} {
   puts [format "route eco: hold met (%.1f ps at worst), nothing to repair" $worst_hold]
-  save_stage 13_eco
+  file copy -force $build/12_route.odb $build/13_eco.odb
   exit
 }
 
@@ -99,7 +100,7 @@ if {$added} {
   detailed_route -droute_end_iter 64 -output_drc $build/reports/13_eco_drc.rpt -verbose 1
 }
 
+# saved before the check, since extraction drops the router's patches
+save_stage 13_eco
 extract_and_read 13_eco_after
 report_hold after
-
-save_stage 13_eco

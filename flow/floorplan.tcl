@@ -175,7 +175,12 @@ switch $level {
     set north_y [expr {$edge_channel + $bank_height - $tile_height}]
     set west_x $core_margin_x
     set east_x [expr {$width - $core_margin_x - $tile_width}]
-    set bank_x [expr {$core_margin_x + $tile_width + $side_channel}]
+    # The bank's x is snapped to 0.432 um, the common grid of the sites and of the M3 and M5 tracks, so that its pins
+    # on the north and south edges lie on the top's tracks: at 100.44 um they were half an M5 pitch off, and the
+    # router found no access point for u_bank/clk_core (DRT-0073). The west channel grows and the east one shrinks by
+    # 0.216 um.
+    set bank_grid 0.432
+    set bank_x [format %.3f [expr {ceil(($core_margin_x + $tile_width + $side_channel) / $bank_grid - 1e-6) * $bank_grid}]]
     place_macro -macro_name [[dict get $tiles u_tile0] getName] -location [list $west_x $north_y] -orientation MY -exact
     place_macro -macro_name [[dict get $tiles u_tile1] getName] -location [list $east_x $north_y] -orientation R0 -exact
     place_macro -macro_name [[dict get $tiles u_tile2] getName] -location [list $west_x $edge_channel] -orientation R180 \

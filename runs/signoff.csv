@@ -13,15 +13,15 @@ dce_bank,synth_cells,22799
 dce_bank,timed_endpoints,17046
 dce_bank,wire_length_um,311913
 dce_tile,bench_macs_per_cycle,118.96
-dce_tile,cell_area_um2,3844.98
+dce_tile,cell_area_um2,3846.44
 dce_tile,core_area_um2,8777.86
 dce_tile,die_area_um2,8960.05
 dce_tile,excepted_endpoints,0
 dce_tile,exceptions,2
-dce_tile,hold_slack_ns,-0.005256
+dce_tile,hold_slack_ns,0.00389
 dce_tile,period_ns,1
-dce_tile,power_mw,33.9679
-dce_tile,setup_slack_ns,0.028944
+dce_tile,power_mw,33.9713
+dce_tile,setup_slack_ns,0.030025
 dce_tile,synth_cells,23954
 dce_tile,timed_endpoints,13876
-dce_tile,wire_length_um,117028
+dce_tile,wire_length_um,117031

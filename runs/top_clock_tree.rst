@@ -55,3 +55,51 @@ The next tree for the top is a trunk of its own in the channels: buffers
 placed by hand that feed the partitions' pins early by their insertion delay,
 and the top's gate and register leaves at one depth, with the tree builder
 run below the trunk's taps only.
+
+The trunk of our own
+--------------------
+
+flow/top_clock.tcl (doc/timing.rst, "Clock trees and hold") replaced the
+stock tree at the top. The figures below are from rehearsals by hand on the
+top's placement against the partitions' views of that time (the bank's from
+its routing without the ECO stage, the tile's from its second routing), with
+the flow of 27f7a47; they are not sign-off's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - hadar_dce, 9_cts and 10_hold, SS
+     - stock tree (above)
+     - trunk, first rehearsal
+     - trunk with gate trees cut at 60 um
+   * - register clock insertion, clk_core
+     - 304.6 to 785.7 ps
+     - 420 to 550 ps, 1,292 of 3,857 at 480 to 490 ps
+     - targets 523.5 to 547.3 ps after three rounds
+   * - delay buffers ahead of the taps
+     - none
+     - 211
+     - 302
+   * - setup WNS after the tree's repair
+     - -330.3 ps
+     - +11.3 ps
+     - +11.2 ps
+   * - hold WNS after repair, hold buffers
+     - -106.3 ps, 4,007 (limit reached)
+     - +10.0 ps, 1,499
+     - +9.6 ps, 3,542
+   * - global route overflow
+     - not cleared in 86 min
+     - 4,851 (scan nets across the bank, four north-south nets)
+     - 0, with the scan ring and the channel derating of 27f7a47
+
+In the first rehearsal a clock gate whose 28 registers the placer had spread
+from the south channel to the north one (u_sequencer.u_act_request_gate) got
+a 300 um wire in its tree and 423 ps of clock slew at its far registers, and
+hold repair stalled at -88.6 ps on them. Cutting clock wires at 60 um fixed
+the slew and let hold repair finish, at the price of that gate's skew and
+about twice the hold buffers. The first global route overflowed where scan
+bands crossed the bank (nine nets) and where four north-south wires ran over
+it: the global router gives M7 no capacity over the partitions. The scan
+chains now follow the ring of channels, and the top's M3 and M5 are derated
+by 15% instead of 25% (M7 by 10%).

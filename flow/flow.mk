@@ -284,7 +284,7 @@ clock-%: $(FLOW_BUILD)/%/final.odb flow/clock_report.tcl $(FLOW_COMMON)
 	  -log $(FLOW_BUILD)/$*/clock_report.log flow/clock_report.tcl > /dev/null
 	@grep "^clock" $(FLOW_BUILD)/$*/clock_report.log
 
-.PHONY: flat-SS flat-FF clock-tile clock-bank clock-top
+# No .PHONY for these: make skips pattern rules for phony targets, and they then did nothing and passed.
 
 # targets that sign-off does not measure, on each routed level, and two bad inputs that the check must fail
 final-check-%: $(FLOW_BUILD)/%/final.def flow/final_check.py
@@ -313,7 +313,7 @@ final-check-faults-top: $(FLOW_BUILD)/top/final.def flow/final_check.py
 	  $< $(FINAL_FAULTS)/m7.def
 	@$(call final_fails,m7,top,in the reserved tracks)
 
-.PHONY: final-check-tile final-check-bank final-check-top final-check-faults final-check-faults-top
+.PHONY: final-check-faults final-check-faults-top
 $(FLOW_BUILD)/top/10_hold.odb.sig: $(FLOW_VIEWS)/dce_tile_fast.lib $(FLOW_VIEWS)/dce_bank_fast.lib
 
 # the SRAM read and write stages of a routed partition at SS
@@ -322,4 +322,4 @@ memory-%: $(FLOW_BUILD)/%/final.odb flow/memory_report.tcl $(FLOW_COMMON)
 	  -log $(FLOW_BUILD)/$*/memory_report.log flow/memory_report.tcl > /dev/null
 	@grep "^memory" $(FLOW_BUILD)/$*/memory_report.log
 
-.PHONY: memory-tile memory-bank
+# memory-tile and memory-bank are not .PHONY, for the pattern rule to apply.

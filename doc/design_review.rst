@@ -79,9 +79,11 @@ second review of the plan that read it without running anything.
        setup slack at SS at the generator and bank address registers.
      - Run: the loop report (flow/loop_report.tcl) at placement and after
        routing, for the plain, restructured and ECO forms. Routed
-       restructured form (runs/first_routed.rst): +89.3 ps at the generator
-       registers, short of the 100 ps, and +236.4 ps at the bank address
-       registers.
+       restructured form, first routing (runs/first_routed.rst): +89.3 ps at
+       the generator registers, short of the 100 ps. Since the flow keeps
+       100 ps on the loop's registers (doc/timing.rst), routed with the
+       routed hold stage (runs/full_pass.rst): +120.5 ps at the generator
+       registers and +216.1 ps at the bank address registers.
    * - DR-7
      - With 4 output channels a schedule that changes pairs between rounds
        needs 216 weight words a tile, more than a 128-word half.
@@ -104,9 +106,10 @@ second review of the plan that read it without running anything.
      - The macros are derated by the kit's cell ratios (doc/timing.rst),
        and figures that rest on them are marked as estimates.
      - Run: SS timing of the read and crossbar stage with that derate
-       (flow/memory_report.tcl). Routed (runs/first_routed.rst): +129.9 ps
-       from a bank's read data through the crossbar to step_data, an
-       estimate on the typical view.
+       (flow/memory_report.tcl). Routed (runs/full_pass.rst): +169.5 ps
+       from a bank's read data through the crossbar to step_data, and
+       +378.4 ps from the tile's partial-sum file, estimates on the typical
+       views (first routing: +129.9 ps in the bank).
    * - DR-10
      - With only MY mirroring, one pair of tiles had its activation pins 74
        um or more from the crossbar.
@@ -121,7 +124,8 @@ second review of the plan that read it without running anything.
        synthesis.
      - The outline goal joins the limits at RTL freeze. Measured: engine
        351.864 x 234.360 um (1.5014:1), tile 89.208 x 100.440 um, bank
-       150.984 x 212.760 um (runs/first_routed.rst, runs/top_clock_tree.rst).
+       150.984 x 212.760 um (runs/first_routed.rst, runs/full_pass.rst);
+       the bank stands 0.216 um east of the middle, on the tracks' grid.
    * - SR-1
      - With one stall for all generators, the ECO revision can hang. At
        dilation 2 a paused fill whose forced writes all fall in banks 0 to

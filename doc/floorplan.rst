@@ -71,8 +71,11 @@ Top
      - R0
 
 The north and south channels are 10.8 um wide, counted from the die's edge.
-The west and east channels between the tiles and the bank are 10.8 um, and
-the channels between the two tiles of a side 11.88 um. The north channel
+The west and east channels between the tiles and the bank are planned at
+10.8 um; the bank's place is then snapped to 0.432 um, the common grid of the
+sites and of the M3 and M5 tracks, so that its north and south pins lie on
+the top's tracks, which makes the west channel 11.016 um and the east one
+10.584 um. The channels between the two tiles of a side are 11.88 um. The north channel
 holds the stream input registers and the weight loader. The south channel
 holds the register port, the command crossing, the sequencer and result
 collection. The stream ports (act_* and wgt_*) are on the north edge and all

@@ -339,26 +339,30 @@ bank address registers 176 ps (``make bank-loop``).
 Routed timing
 -------------
 
-The partitions were routed and judged by sign-off with extracted parasitics
-and propagated clocks (runs/first_routed.rst). The tile's figures come from
-its second routing, in which each SRAM has its own clock buffer; the bank's
-from its first. Figures through an SRAM are estimates on its typical view.
+The partitions were routed with the routed hold stage and judged by sign-off
+with extracted parasitics and propagated clocks (runs/full_pass.rst; the
+first routing is in runs/first_routed.rst). Figures through an SRAM are
+estimates on its typical view. Insertion is flow/clock_report.tcl's, at SS.
 
 .. list-table::
    :header-rows: 1
 
    * - level
      - setup, func, SS
-     - hold, func, FF
+     - hold, func and shift, FF
      - register clock insertion, SS
    * - dce_tile
-     - +28.9 ps
-     - -5.3 ps
-     - 196.9 to 230.5 ps
+     - +30.0 ps
+     - +3.9 ps
+     - 196.6 to 231.1 ps
    * - dce_bank
-     - +17.6 ps
-     - -5.4 ps
-     - 185.6 to 265.3 ps
+     - +38.3 ps
+     - +4.7 ps
+     - 217.3 to 324.0 ps
 
-The top has not been routed yet: its first clock tree spread the top's
-registers over 480 ps (runs/top_clock_tree.rst).
+The bank's spread was 80 ps in its first routing and is 107 ps in this one,
+whose clock wires are cut at 40 um. Some registers of its round and step
+ports hang one leaf level above the rest (round_class_reg[6] on a level-3
+net behind a wire buffer), which fails sign-off's port skew (63.3 ps against
+50). The
+top is not yet routed; its tree rehearsals are in runs/top_clock_tree.rst.

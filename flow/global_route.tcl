@@ -2,6 +2,16 @@ source flow/setup.tcl
 load_built_stage $build/10_hold.odb
 routing_layers
 
+# At the top, repair during the incremental global route stopped on an edge usage of 65535 (GRT-0228) with the tree
+# builder's non-default rules on 354 clock nets. With the rules taken off, the stage finished with no overflow.
+if {$level eq "top"} {
+  foreach net [[block] getNets] {
+    if {[$net getNonDefaultRule] ne "NULL"} {
+      $net setNonDefaultRule NULL
+    }
+  }
+}
+
 file mkdir $build/reports
 global_route -congestion_report_file $build/reports/11_congestion.rpt -verbose
 estimate_parasitics -global_routing

@@ -101,3 +101,33 @@ recorded run are also in signoff.csv.
      - not run
      - 351.864 x 234.360
      - top_clock_tree.rst
+   * - full pass, tile (RTL 2fa3ae3, flow 54528f2)
+     - dce_tile
+     - GDS, sign-off
+     - +30.0
+     - 0
+     - +3.9 ps
+     - 0
+     - 0 (router and deck)
+     - 89.208 x 100.440
+     - full_pass.rst
+   * - full pass, bank (RTL 2fa3ae3, flow 54528f2)
+     - dce_bank
+     - GDS, sign-off
+     - +38.3
+     - 0
+     - +4.7 ps
+     - 0
+     - 0 (router and deck)
+     - 150.984 x 212.760
+     - full_pass.rst
+   * - full pass, top (RTL 2fa3ae3, flow 54528f2)
+     - hadar_dce
+     - global routing
+     - +0.8 (flow estimate before routing)
+     - not read
+     - -38.5 ps (flow estimate)
+     - 0
+     - not run
+     - 351.864 x 234.360
+     - full_pass.rst, top_clock_tree.rst

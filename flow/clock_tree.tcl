@@ -140,6 +140,13 @@ detailed_placement
 built_constraints
 file mkdir $build/reports
 report_clock_skew
+
+# Port registers more than 40 ps before the mean (estimate) go one tree level down (flow/port_balance.tcl). In the
+# tile's first pass none was, and its routed port skew was 19.6 ps.
+if {$level ne "top"} {
+  source flow/port_balance.tcl
+  balance_port_registers clk_core BUFx4_ASAP7_75t_L 40 3
+}
 report_worst_slack -max
 report_tns
 

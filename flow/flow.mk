@@ -114,7 +114,7 @@ $(FLOW_BUILD)/$(1)/6_stitch.odb.sig: flow/spares.tcl
 
 $(FLOW_BUILD)/$(1)/9_cts.odb: $(FLOW_BUILD)/$(1)/9_cts.odb.sig
 	$$(call flow_run,$(1),9_cts,clock_tree)
-$(FLOW_BUILD)/$(1)/9_cts.odb.sig: $(FLOW_BUILD)/$(1)/8_place.odb flow/clock_tree.tcl flow/top_clock.tcl $(FLOW_COMMON) \
+$(FLOW_BUILD)/$(1)/9_cts.odb.sig: $(FLOW_BUILD)/$(1)/8_place.odb flow/clock_tree.tcl flow/top_clock.tcl flow/port_balance.tcl $(FLOW_COMMON) \
     constraints/$$($(1)_DESIGN)_flow.sdc
 
 $(FLOW_BUILD)/$(1)/10_hold.odb: $(FLOW_BUILD)/$(1)/10_hold.odb.sig
@@ -314,7 +314,8 @@ final-check-faults-top: $(FLOW_BUILD)/top/final.def flow/final_check.py
 	@$(call final_fails,m7,top,in the reserved tracks)
 
 .PHONY: final-check-faults final-check-faults-top
-$(FLOW_BUILD)/top/10_hold.odb.sig: $(FLOW_VIEWS)/dce_tile_fast.lib $(FLOW_VIEWS)/dce_bank_fast.lib
+$(FLOW_BUILD)/top/10_hold.odb.sig: $(FLOW_VIEWS)/dce_tile_fast.lib $(FLOW_VIEWS)/dce_bank_fast.lib flow/hold_patch.tcl
+$(FLOW_BUILD)/top/13_eco.odb.sig: flow/hold_patch.tcl
 
 # the SRAM read and write stages of a routed partition at SS
 memory-%: $(FLOW_BUILD)/%/final.odb flow/memory_report.tcl $(FLOW_COMMON)

@@ -27,6 +27,23 @@ global_route -end_incremental -congestion_report_file $build/reports/11_congesti
 estimate_parasitics -global_routing
 report_worst_slack -max
 report_tns
+
+# At the top, the repair's own estimate ended at +6.2 ps in the first full pass, and the global route after it read
+# -67.0 ps: the long nets between the channels were rerouted on other layers. There, up to two more rounds repair
+# against the new route while setup is missed. The partitions ended their first round at +5.1 ps (tile) and +5.0
+# ps (bank).
+if {$level eq "top"} {
+  for {set round 2} {$round <= 3 && [sta::time_sta_ui [sta::worst_slack_cmd max]] < 0} {incr round} {
+    puts "global route: setup repair, round $round"
+    global_route -start_incremental
+    repair_timing -setup -setup_margin 10 -repair_tns 100
+    detailed_placement
+    global_route -end_incremental -congestion_report_file $build/reports/11_congestion_incremental_$round.rpt
+    estimate_parasitics -global_routing
+    report_worst_slack -max
+    report_tns
+  }
+}
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 
 save_stage 11_grt

@@ -19,6 +19,10 @@ if {[catch {repair_timing -hold -hold_margin 10 -setup_margin 0 {*}$limit} messa
   }
   puts "hold: repair stopped at its buffer limit ($message)"
 }
+if {$level eq "top"} {
+  source flow/hold_patch.tcl
+  patch_hold 10 6
+}
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

@@ -68,6 +68,10 @@ if {[catch {repair_timing -hold -hold_margin 5 -max_utilization 85} message]} {
   }
   puts "route eco: repair stopped at its buffer limit ($message)"
 }
+if {$level eq "top"} {
+  source flow/hold_patch.tcl
+  patch_hold 5 6 0
+}
 detailed_placement
 foreach inst $placed {
   $inst setPlacementStatus PLACED

@@ -134,7 +134,9 @@ proc dbu {value} {
 # the partitions (its M7 resources are about what the channels alone hold), so north-south wires must use the
 # channels, and four of them overflowed over the bank with the channels' vertical layers derated by a quarter. The
 # top's routing is about 20% used, so M3 and M5 are derated by 15% there and M7, which holds only long straight
-# wires, by 10%; the same placement then routed globally with no overflow.
+# wires, by 10%; the same placement then routed globally with no overflow. With 109 more hold buffers in the second
+# pass, 25 gcells overflowed by one track on M4 to M6 in the north channel above the bank, where the tiles' weight,
+# fill and field nets run east and west: M4 and M6 are derated by 20% there.
 set routing_top_layer [dict get {tile M6 bank M6 top M7} $level]
 proc routing_layers {} {
   global routing_top_layer level
@@ -144,6 +146,8 @@ proc routing_layers {} {
     set_global_routing_layer_adjustment M3 0.15
     set_global_routing_layer_adjustment M5 0.15
     set_global_routing_layer_adjustment M7 0.10
+    set_global_routing_layer_adjustment M4 0.20
+    set_global_routing_layer_adjustment M6 0.20
   }
 }
 

@@ -265,7 +265,19 @@ partition's view leaves its reset 300 ps outside; on the common tree,
 u_tile0/rst_n missed setup by 78.9 ps at SS.
 
 Once the tree is built the SDC is read again, so that every port budget
-counts from the built tree's mean arrival, and setup is repaired at SS. Hold
+counts from the built tree's mean arrival. In a partition, the registers on
+port paths must then be clocked within 50 ps of that mean at every corner.
+flow/port_balance.tcl finds them (the flops reached from a data input through
+logic, and those that reach an output; scan ports aside) and moves the early
+registers of every clock net that carries one more than 40 ps before the mean
+behind a BUFx4 of their own, one tree level down, in up to three rounds. In
+the first full pass the bank's tree left 21 of its 938 port registers up to
+63.3 ps early after routing, on leaves near the root and on one register hung
+on a level-3 net; the placement estimate read the same registers 2 to 4 ps
+earlier. On the bank the step moved 130 registers on eight nets, and the
+estimate's worst port register went from 67.4 ps early to 47.8 ps late
+(the estimate also reads the late side about 9 ps later than the routed tree).
+On the tile it moves none. Setup is then repaired at SS. Hold
 is then repaired in a session that loads SS and FF together (flow/hold.tcl),
 with 10 ps in hand for routing. A session takes one role for the memories'
 derates, and the hold session takes the fast one, whose early derate binds
@@ -273,6 +285,14 @@ hold, so setup through the memories is read there with the typical late
 derate and is repaired again at SS after global routing. BUFx2 serves as the
 hold buffer, since the platform's HB delay cells are barred with the other
 fractional drives.
+
+At the top, repair_timing left hold misses (RSZ-0064) on scan inputs of
+registers behind the sequencer's descriptor gate, which are clocked about
+200 ps after the neighbours that feed them (-38.5 ps after 678 buffers).
+flow/hold_patch.tcl then puts one BUFx2 in front of each register input still
+under the margin, round by round, where the input keeps 60 ps of setup; on
+the top it took 109 buffers in six rounds to reach +9.9 ps. The routed hold
+stage runs it too at the top.
 
 Routed hold
 ~~~~~~~~~~~

@@ -33,7 +33,9 @@ extract_and_read 13_eco_before
 report_hold before
 
 # A block that keeps 1 ps of hold on its extracted wires is left as routed, since every repair here costs a whole
-# routing. Repair then aims at 5 ps.
+# routing. Repair then aims at 5 ps in a partition. At the top, where the whole clock tree is routed again with the
+# block, a trial on the routed top went from -37.6 ps to -2.1 ps with a 5 ps aim, so the top aims at 10 ps.
+set hold_aim [expr {$level eq "top" ? 10 : 5}]
 set worst_hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
 # Extraction drops the router's patches from the database, so the routed database is copied as it was read.
 if {$worst_hold >= 1} {
@@ -62,7 +64,7 @@ set cells_before [llength [[block] getInsts]]
 
 global_route -start_incremental
 # Setup is not read in this session; the hold buffers go on short paths, and sign-off judges setup on the result.
-if {[catch {repair_timing -hold -hold_margin 5 -max_utilization 85} message]} {
+if {[catch {repair_timing -hold -hold_margin $hold_aim -max_utilization 85} message]} {
   if {![string match *RSZ-0060* $message]} {
     error $message
   }
@@ -70,7 +72,7 @@ if {[catch {repair_timing -hold -hold_margin 5 -max_utilization 85} message]} {
 }
 if {$level eq "top"} {
   source flow/hold_patch.tcl
-  patch_hold 5 6 0
+  patch_hold $hold_aim 6 0
 }
 detailed_placement
 foreach inst $placed {

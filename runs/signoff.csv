@@ -1,17 +1,17 @@
 name,figure,value
 dce_bank,bench_macs_per_cycle,119.04
-dce_bank,cell_area_um2,3313.45
+dce_bank,cell_area_um2,3308.14
 dce_bank,core_area_um2,31777.4
 dce_bank,die_area_um2,32123.4
 dce_bank,excepted_endpoints,0
 dce_bank,exceptions,2
-dce_bank,hold_slack_ns,0.004689
+dce_bank,hold_slack_ns,0.004759
 dce_bank,period_ns,1
-dce_bank,power_mw,79.141
-dce_bank,setup_slack_ns,0.038255
+dce_bank,power_mw,79.1589
+dce_bank,setup_slack_ns,0.022837
 dce_bank,synth_cells,22799
 dce_bank,timed_endpoints,17046
-dce_bank,wire_length_um,306510
+dce_bank,wire_length_um,306415
 dce_tile,bench_macs_per_cycle,118.96
 dce_tile,cell_area_um2,3846.44
 dce_tile,core_area_um2,8777.86

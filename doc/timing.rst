@@ -375,14 +375,14 @@ estimates on its typical view. Insertion is flow/clock_report.tcl's, at SS.
      - +30.0 ps
      - +3.9 ps
      - 196.6 to 231.1 ps
-   * - dce_bank
-     - +38.3 ps
-     - +4.7 ps
-     - 217.3 to 324.0 ps
+   * - dce_bank (second pass, runs/second_pass.rst)
+     - +22.8 ps
+     - +4.8 ps
+     - 221.2 to 323.6 ps
 
-The bank's spread was 80 ps in its first routing and is 107 ps in this one,
-whose clock wires are cut at 40 um. Some registers of its round and step
-ports hang one leaf level above the rest (round_class_reg[6] on a level-3
-net behind a wire buffer), which fails sign-off's port skew (63.3 ps against
-50). The
-top is not yet routed; its tree rehearsals are in runs/top_clock_tree.rst.
+In the first full pass some registers of the bank's round and step ports hung
+one leaf level above the rest (round_class_reg[6] on a level-3 net behind a
+wire buffer), which failed sign-off's port skew (63.3 ps against 50). With the
+port balance the bank's port skew is 40.3 ps at SS. The routed top's
+figures and misses are in runs/second_pass.rst; its tree rehearsals are in
+runs/top_clock_tree.rst.

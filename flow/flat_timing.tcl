@@ -8,7 +8,10 @@ set ::env(SIGNOFF_ROLE) $role
 set ::env(SIGNOFF_CORNER) $corner
 file mkdir $out
 
-suppress_message STA 1212
+# sta has no suppress_message (OpenROAD's); the warning it would hide is the libraries' unit notice
+if {[info commands suppress_message] ne ""} {
+  suppress_message STA 1212
+}
 foreach flavour {R L} {
   foreach family {AO OA SIMPLE} {
     read_liberty $lib_dir/asap7sc7p5t_${family}_${flavour}VT_${corner}_nldm_211120.lib
@@ -68,8 +71,8 @@ set crossing {}
 foreach {kind side} {setup max hold min} {
   set worst {}
   foreach path [find_timing_paths -path_delay $side -group_path_count 2000 -endpoint_path_count 1] {
-    set from [lindex [split [get_full_name [$path startpoint]] /] 0]
-    set to [lindex [split [get_full_name [$path endpoint]] /] 0]
+    set from [lindex [split [get_full_name [get_property $path startpoint]] /] 0]
+    set to [lindex [split [get_full_name [get_property $path endpoint]] /] 0]
     set from [expr {[regexp {^u_(tile\d|bank)$} $from] ? $from : "top"}]
     set to [expr {[regexp {^u_(tile\d|bank)$} $to] ? $to : "top"}]
     if {$from ne $to} {

@@ -131,3 +131,23 @@ recorded run are also in signoff.csv.
      - not run
      - 351.864 x 234.360
      - full_pass.rst, top_clock_tree.rst
+   * - second pass, bank (RTL 2fa3ae3, flow 4c4492b)
+     - dce_bank
+     - GDS, SIGNOFF PASS
+     - +22.8
+     - 0
+     - +4.8 ps
+     - 0
+     - 0 (router and deck)
+     - 150.984 x 212.760
+     - second_pass.rst
+   * - second pass, top (RTL 2fa3ae3, flow of the landing commit)
+     - hadar_dce
+     - GDS, sign-off unfinished
+     - -94.6
+     - 4 endpoints, -257.2
+     - -0.4 ps
+     - 0
+     - 0 (router); deck not finished
+     - 351.864 x 234.360
+     - second_pass.rst

@@ -45,3 +45,34 @@ hold = { scan_en = 0 }
 ports = ["scan_out*"]
 stage = "layout"
 reason = "the top's own chains are stitched by location after global placement, so their scan_out bits are tied low in the RTL"
+
+# Clock-domain crossings between clk_cfg and clk_core (doc/spec.rst, "Register port and crossing" and "Clocks,
+# resets and modes").
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n"]
+to = ["u_core_reset_sync.meta"]
+reason = "the core reset enters through its own two-flop synchronizer in clk_core"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_cfg_n"]
+to = ["u_cfg_reset_sync.meta"]
+reason = "the register port's reset enters through its own two-flop synchronizer in clk_cfg"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["port_toggle", "answer_toggle", "done_gray", "core_status", "act_tlast_error", "u_sequencer.state", "u_weight_loader.tlast_error", "cfg_rst_n", "core_rst_n"]
+reason = "the command and answer toggles, the Gray-coded layer count, the slot states and error levels, and each domain's synchronized reset pass two-flop synchronizers in the other domain"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regport.g_shadow[*].shadow_*", "port_op", "port_slot"]
+to = ["command_*"]
+reason = "the command and the slot's shadow set stay static from the command toggle until the answer returns; clk_core copies them on the synchronized toggle's edge"
+
+[[crossing]]
+scheme = "qualified"
+from = ["answer_code"]
+to = ["cfg_rdata"]
+reason = "the result code stays static from the answer toggle until the next command; the port reads it on the synchronized answer toggle's edge"

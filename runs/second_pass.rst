@@ -78,7 +78,7 @@ read -22.5 ps at FF, added 625 cells and routed the block again (own read
 after it: -0.4 ps). The sign-off run had passed lock, size, structure,
 design, equiv, placement, parasitics, corners, grid, routing, bench,
 constrained, exceptions, sdc, gatesim, macros, power, coverage and ir
-(antenna N/A) when this revision landed; mutants, rtl, drc, lvs, levels,
+and mutants (antenna N/A) when this revision landed; drc, lvs, levels,
 goals, faults and record were still running. Failed by then:
 
 .. code-block:: text
@@ -89,6 +89,9 @@ goals, faults and record were still running. Failed by then:
                       u_act_input.g_buffer[0].u_entry_gate.u_icg/ENA; 4 of 9782 endpoints miss
                       hold/func/FF and hold/shift/FF: -0.000427 ns, 1 of 9643 endpoints
    FAIL  crossings    unlisted/func: 561 crossings with no [[crossing]] entry
+   FAIL  rtl          registers: 23 of 4278 registers' next states differ from the RTL
+                      (res_tlast, u_result.beat_index[0..3] and 18 more); macros: u_bank/round_class[5]
+                      and [11]; 14 RTL registers and 9 netlist registers have no partner (merged by synthesis)
    FAIL  clocks       slew/func/TT: 114.44 ps (at most 60),
                       u_sequencer.g_slot[1].slot_qmul[40]$_DFF_P_/CLK; 88 of 4195 pins over
 

@@ -90,12 +90,13 @@ Closed:
 - dce_bank routed to GDS and signed off (SIGNOFF PASS, 27 checks): setup +22.8 ps, hold +4.8 ps, port skew 40.3 ps after the port balance of its tree (flow/port_balance.tcl);
 - the arbitration loop keeps 119.3 ps at the generators and 239.0 ps at the bank address registers after routing (DR-6);
 - the scan shift simulation passes on both routed partitions, and fails on each of its bad inputs;
-- the top routed to GDS through make (0 router violations), with its own clock tree, the hold patch and the routed hold stage; its sign-off run passed 19 checks before this landing, among them routing, equivalence, gate-level simulation, power and IR.
+- the top routed to GDS through make (0 router violations), with its own clock tree, the hold patch and the routed hold stage; its sign-off run passed 20 checks before this landing (mutants too), among them routing, equivalence, gate-level simulation, power and IR.
 
 Open (signoff/pending has each with its figure):
 - the top's setup (-94.6 ps on 4 reset-to-clock-gate-enable paths) and hold (-0.4 ps, one scan input);
 - the top's clock slew (114.4 ps at TT on 88 pins behind the sequencer's descriptor gates) and data slew (80 pins over 320 ps at SS);
-- the top's crossings are now listed in signoff/hadar_dce.toml and pass on their own, but the top's whole sign-off run (mutants, rtl, drc, lvs, levels, goals, faults, record) had not finished and was not repeated;
+- the top's rtl check: 14 registers that synthesis merged or renamed (u_result.queue_last, layer_last_beat, round_class[5]) have no partner, so 23 next states and 2 bank inputs differ from the RTL (equiv against the synthesized netlist passes);
+- the top's crossings are now listed in signoff/hadar_dce.toml and pass on their own, but the top's whole sign-off run (drc, lvs, levels, goals, faults, record) had not finished and was not repeated;
 - flat timing (setup -58.2 ps across partitions at SS, on the top's scan path into a tile), the IR share, the top's scan and four-state simulations;
 - `make signoff` has not run from a clean checkout to the end, and RTL freeze is not declared: no run so far has called for an RTL change;
 - the locked limits give planned sizes of 48,000 (tile), 38,000 (bank) and 22,000 (top) cells, twice the requirements' estimates of 24,000, 19,000 and 11,000;

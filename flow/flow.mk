@@ -315,7 +315,7 @@ final-check-faults-top: $(FLOW_BUILD)/top/final.def flow/final_check.py
 
 .PHONY: final-check-faults final-check-faults-top
 $(FLOW_BUILD)/top/10_hold.odb.sig: $(FLOW_VIEWS)/dce_tile_fast.lib $(FLOW_VIEWS)/dce_bank_fast.lib flow/hold_patch.tcl
-$(FLOW_BUILD)/top/13_eco.odb.sig: flow/hold_patch.tcl
+$(FLOW_BUILD)/top/13_eco.odb.sig: $(FLOW_VIEWS)/dce_tile_fast.lib $(FLOW_VIEWS)/dce_bank_fast.lib flow/hold_patch.tcl
 
 # the SRAM read and write stages of a routed partition at SS
 memory-%: $(FLOW_BUILD)/%/final.odb flow/memory_report.tcl $(FLOW_COMMON)

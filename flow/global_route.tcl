@@ -20,7 +20,11 @@ report_tns
 
 # Setup against the routed estimate, then the changed nets are routed again.
 global_route -start_incremental
-repair_design -slew_margin 10 -cap_margin 10
+set wire_limit {}
+if {$level eq "top"} {
+  set wire_limit {-max_wire_length 100}
+}
+repair_design -slew_margin 10 -cap_margin 10 {*}$wire_limit
 repair_timing -setup -setup_margin 5 -repair_tns 100
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/reports/11_congestion_incremental.rpt
@@ -36,6 +40,7 @@ if {$level eq "top"} {
   for {set round 2} {$round <= 3 && [sta::time_sta_ui [sta::worst_slack_cmd max]] < 0} {incr round} {
     puts "global route: setup repair, round $round"
     global_route -start_incremental
+    repair_design -slew_margin 10 -cap_margin 10 {*}$wire_limit
     repair_timing -setup -setup_margin 10 -repair_tns 100
     detailed_placement
     global_route -end_incremental -congestion_report_file $build/reports/11_congestion_incremental_$round.rpt

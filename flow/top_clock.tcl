@@ -315,8 +315,10 @@ clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -sink
 
 # Some gates' registers spread along two channels (the sequencer's activation request gate from the south channel to
 # the north one): the builder left a 300 um wire in that gate's tree, with 423 ps of slew at FF at its far end. Clock
-# wires longer than 60 um get buffers, before the balance measures the taps.
-repair_clock_nets -max_wire_length 60
+# wires longer than 40 um get buffers, before the balance measures the taps, as in the bank. Cut at 60 um, the
+# routed leaves behind the second descriptor gate still spanned 86 um with seven registers, and 88 of them saw up to
+# 114.4 ps of clock slew at TT (limit 60) in the first routed top's sign-off.
+repair_clock_nets -max_wire_length 40
 detailed_placement
 
 # --- balance

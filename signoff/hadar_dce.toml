@@ -46,6 +46,10 @@ ports = ["scan_out*"]
 stage = "layout"
 reason = "the top's own chains are stitched by location after global placement, so their scan_out bits are tied low in the RTL"
 
+[[retimed]]
+registers = ["round_class[5]", "round_class[11]", "layer_last_beat[0]", "u_result.queue_last"]
+reason = "synthesis merges the sequencer's round-class bits 5 and 11 and the last-beat bit 0, which load the same value under the same enable, and keeps the result queue's two last-beat entries as one 20-bit register without its always-one bits (rtl on the first routed top: 14 RTL registers without a partner, 23 next states through them)"
+
 # Clock-domain crossings between clk_cfg and clk_core (doc/spec.rst, "Register port and crossing" and "Clocks,
 # resets and modes").
 [[crossing]]

@@ -1,4 +1,6 @@
-FLOW_THREADS ?= 4
+# Every stage runs at 8 threads: the placer and the router give the same result only at the same count, and the bank
+# and the top of the second pass were built so.
+FLOW_THREADS ?= 8
 FLOW_BUILD ?= build
 FLOW_LIB := $(FLOW_BUILD)/lib
 FLOW_VIEWS := $(FLOW_BUILD)/views

@@ -33,17 +33,31 @@ early: build/bank/8_place.odb build/tile/1_synth.v build/top/1_synth.v
 
 floorplan-check: bank-check
 
-# Every level from its sources to GDS, the sign-off of each, then the project's own checks. A level's run goes on
-# after another's fails, and the target fails at the end if any did.
+# Every level from its sources to GDS, the sign-off of each, then the project's own checks. Each level's sign-off
+# starts once its level is built, so that with make -j the partitions' runs overlap the top's build; the runs follow
+# one another (tile, bank, top), since each writes its figures to runs/signoff.csv. A level's run goes on after
+# another's fails, and signoff-levels fails at the end if any did.
 SIGNOFF_RESULTS := build/signoff
-signoff: signoff-levels signoff-own
+signoff:
+	@$(MAKE) --no-print-directory signoff-levels; status=$$?; $(MAKE) --no-print-directory signoff-own || status=1; \
+	  exit $$status
 
-signoff-levels: build/tile/final.gds build/bank/final.gds build/top/final.gds $(FLOW_VIEWS)/dce_tile_typical.lib \
-    $(FLOW_VIEWS)/dce_tile_fast.lib $(FLOW_VIEWS)/dce_bank_typical.lib $(FLOW_VIEWS)/dce_bank_fast.lib
-	@failed=0; for level in $(LEVELS); do \
-	  signoff run signoff/$$level.toml --record -j $(SIGNOFF_CORES) > $(SIGNOFF_RESULTS)-$$level.log 2>&1 || failed=1; \
-	  tail -n 1 $(SIGNOFF_RESULTS)-$$level.log; \
-	done; exit $$failed
+signoff_level = signoff run signoff/$(1).toml --record -j $(SIGNOFF_CORES) > $(SIGNOFF_RESULTS)-$(1).log 2>&1; \
+  echo $$? > $(SIGNOFF_RESULTS)-$(1).rc; tail -n 1 $(SIGNOFF_RESULTS)-$(1).log
+
+signoff-dce_tile: build/tile/final.gds $(FLOW_VIEWS)/dce_tile_typical.lib $(FLOW_VIEWS)/dce_tile_fast.lib
+	@$(call signoff_level,dce_tile)
+signoff-dce_bank: build/bank/final.gds $(FLOW_VIEWS)/dce_bank_typical.lib $(FLOW_VIEWS)/dce_bank_fast.lib \
+    | signoff-dce_tile
+	@$(call signoff_level,dce_bank)
+signoff-hadar_dce: build/top/final.gds | signoff-dce_bank
+	@$(call signoff_level,hadar_dce)
+
+signoff-levels: signoff-dce_tile signoff-dce_bank signoff-hadar_dce
+	@failed=0; for level in $(LEVELS); do test "$$(cat $(SIGNOFF_RESULTS)-$$level.rc)" = 0 || failed=1; done; \
+	  exit $$failed
+
+.PHONY: signoff-dce_tile signoff-dce_bank signoff-hadar_dce
 
 signoff-own:
 	@failed=0; for target in flat-SS flat-FF clock-tile clock-bank clock-top final-check-tile final-check-bank \

@@ -309,6 +309,29 @@ incremental mode: with the old wires kept, its first pass rerouted every net
 over them and the run broke (checkConnectivity, then a crash), so every
 signal wire is removed first.
 
+At the top the stage loads SS beside FF (the top has no generated clock, so
+the corners' clock latencies do not mix) and repairs slew, load and wires
+over 100 um, then setup with 5 ps in hand, before hold, which then keeps the
+setup that is left (``-setup_margin 0``); only new and resized cells move.
+In the first routed top, hold repair at FF alone had put five buffers on the
+core reset's stem, and sign-off read -94.6 ps at SS from it to four
+clock-gate enables, whose clock pins sit at their taps, before the
+registers.
+
+Long wires at the top
+~~~~~~~~~~~~~~~~~~~~~
+
+The sequencer's static layer fields and the weight buses run 180 to 260 um
+along the channels to two tiles each. The first routed top's sign-off read up
+to 466 ps of slew at SS (limit 320) on 80 of their drivers, which the
+placement and global-route estimates had put under the limit. At the top,
+repair_design therefore gives every wire over 100 um a repeater, whatever the
+estimate, at 7_repair, in each setup round of global routing and in the
+routed stage. The top's clock leaves are cut at 40 um, as the bank's: at
+60 um the routed leaves behind the second descriptor gate still spanned
+86 um with seven registers, and 88 registers saw up to 114.4 ps of clock slew
+at TT (limit 60).
+
 Loop margin in the flow
 ~~~~~~~~~~~~~~~~~~~~~~~
 

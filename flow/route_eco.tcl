@@ -109,7 +109,12 @@ foreach net [[block] getNets] {
 }
 set cells_before [llength [[block] getInsts]]
 
-global_route -start_incremental
+# At the top, setup repair in the global router's incremental mode stopped with GRT-0703 (no segment at a pin) on
+# the routed block, so there the repairs work from placement estimates of the changed nets and the block is routed
+# globally again afterwards.
+if {$level ne "top"} {
+  global_route -start_incremental
+}
 # In a partition, setup is not read in this session; the hold buffers go on short paths, and sign-off judges setup on
 # the result. At the top, slew, load and long wires are repaired as at global routing, and setup with 5 ps in hand,
 # before hold, which then keeps the setup slack that is left.
@@ -161,12 +166,17 @@ foreach net [[block] getNets] {
   }
 }
 puts "route eco: $added cells added, $resized resized, $changed nets changed"
-global_route -end_incremental
+if {$level ne "top"} {
+  global_route -end_incremental
+}
 if {$added || $resized} {
   foreach net [[block] getNets] {
     if {[$net getSigType] ni {POWER GROUND} && ![$net isSpecial] && [$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
     }
+  }
+  if {$level eq "top"} {
+    global_route -congestion_report_file $build/reports/13_eco_congestion.rpt -verbose
   }
   detailed_route -droute_end_iter 64 -output_drc $build/reports/13_eco_drc.rpt -verbose 1
 }

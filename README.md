@@ -57,7 +57,7 @@ OpenROAD flow scripts install it (`$FLOW_HOME/platforms/asap7`).
 | command | what it does |
 |---|---|
 | `make ci` | the test command: model tests, bench, coverage and mutants of every level, the bank flow check, the early constraint checks and the floorplan check |
-| `make signoff` | every level from its sources to GDS, `signoff run --record` on each, then the project's own checks (hours) |
+| `make -j 3 signoff` | every level from its sources to GDS (8 threads a stage), `signoff run --record` on each as soon as it is built, then the project's own checks (hours; `SIGNOFF_CORES` sets the sign-off runs' cores, 8 by default) |
 | `make top-place` | every level through synthesis and scan-stitched detailed placement |
 | `make tile-gds bank-gds`, `make tile-views bank-views` | a partition through the tree, hold repair, routing, the routed hold stage, fill and GDS; its abstract and one timing view a corner |
 | `make tile-report bank-report top-report` | placed timing, congestion and a layout picture |

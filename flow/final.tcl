@@ -1,5 +1,7 @@
 source flow/setup.tcl
-read_db $build/13_eco.odb
+# The top's last violations are repaired by an ECO on its routed block (flow/route_fix.tcl, 14_fix); the partitions
+# end at their routed hold stage.
+read_db $build/[expr {$level eq "top" ? "14_fix" : "13_eco"}].odb
 
 # Fill every gap in the rows, with each flavour's own filler, then join the new cells' rails.
 filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}

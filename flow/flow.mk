@@ -319,6 +319,15 @@ final-check-faults-top: $(FLOW_BUILD)/top/final.def flow/final_check.py
 $(FLOW_BUILD)/top/10_hold.odb.sig: $(FLOW_VIEWS)/dce_tile_fast.lib $(FLOW_VIEWS)/dce_bank_fast.lib flow/hold_patch.tcl
 $(FLOW_BUILD)/top/13_eco.odb.sig: $(FLOW_VIEWS)/dce_tile_fast.lib $(FLOW_VIEWS)/dce_bank_fast.lib flow/hold_patch.tcl
 
+# the top's ECO on its routed block, which routes only the nets that it changes
+$(FLOW_BUILD)/top/14_fix.odb: $(FLOW_BUILD)/top/14_fix.odb.sig
+	$(call flow_run,top,14_fix,route_fix)
+$(FLOW_BUILD)/top/14_fix.odb.sig: $(FLOW_BUILD)/top/13_eco.odb flow/route_fix.tcl flow/hold_patch.tcl $(FLOW_COMMON) \
+    constraints/hadar_dce_flow.sdc $(FLOW_VIEWS)/dce_tile_fast.lib $(FLOW_VIEWS)/dce_bank_fast.lib
+$(FLOW_BUILD)/top/final.odb.sig: $(FLOW_BUILD)/top/14_fix.odb
+top-fix: $(FLOW_BUILD)/top/14_fix.odb
+.PHONY: top-fix
+
 # the SRAM read and write stages of a routed partition at SS
 memory-%: $(FLOW_BUILD)/%/final.odb flow/memory_report.tcl $(FLOW_COMMON)
 	$(call flow_env,$*) $(OPENROAD) -no_init -no_splash -exit -threads $(FLOW_THREADS) \

@@ -1,0 +1,126 @@
+# The top's last violations, on the routed database of the routed hold stage (13_eco), by an ECO that routes only
+# what it changes. 13_eco routes the whole block again, and in the third pass the top came out of it with hold
+# -7.5 ps at FF on scan inputs behind the sequencer's descriptor gates, setup -6.5 ps at SS on scan_out[2] and four
+# pins over the slew limit at SS. This stage reads the extracted wires of 13_eco at SS and FF, repairs slew, setup and
+# hold in that order with small margins, places only new and resized cells, removes the wires of the nets whose pins
+# changed or whose cells moved, and routes those alone; every other wire stays as routed. The partitions end at 13_eco.
+set role fast
+source flow/setup.tcl
+load_stage_corners $build/13_eco.odb
+routing_layers
+
+set spef $build/13_eco_after.spef
+if {![file exists $spef]} {
+  error "route fix: no $spef"
+}
+proc read_extracted {} {
+  global spef
+  read_spef -corner slow $spef
+  read_spef -corner fast $spef
+}
+read_extracted
+set_driving_cell -lib_cell BUFx8_ASAP7_75t_R -pin Y [get_ports -quiet {clk_core clk_cfg}]
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs -no_clocks]
+read_sdc $sdc
+read_extracted
+
+proc report_state {label} {
+  puts "route fix $label:"
+  report_worst_slack -max -digits 1
+  report_tns -digits 1
+  report_worst_slack -min -digits 1
+  report_checks -path_delay min -group_path_count 10 -format end -digits 1
+  report_checks -path_delay max -group_path_count 5 -format end -digits 1
+  report_check_types -max_slew -max_capacitance -violators
+}
+report_state before
+
+# cells as they stand: name, master and place
+set before {}
+foreach inst [[block] getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+set pins_before {}
+foreach net [[block] getNets] {
+  set terms {}
+  foreach iterm [$net getITerms] {
+    lappend terms [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+  }
+  dict set pins_before [$net getName] [lsort $terms]
+}
+
+# Margins are small: the wires that stay keep their extracted delays, and the new ones are short.
+repair_design -slew_margin 10 -cap_margin 10
+repair_timing -setup -setup_margin 3 -repair_tns 100
+if {[catch {repair_timing -hold -hold_margin 4 -setup_margin 0} message]} {
+  if {![string match *RSZ-0060* $message]} {
+    error $message
+  }
+  puts "route fix: repair stopped at its buffer limit ($message)"
+}
+source flow/hold_patch.tcl
+patch_hold 4 4 0
+
+# Only new and resized cells are placed; the rest are locked around the placement.
+set locked {}
+foreach inst [[block] getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before $name] && \
+      [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
+    lappend locked $inst
+    $inst setPlacementStatus LOCKED
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# nets to route again: new nets, nets whose pins changed, and nets on a cell that is new, resized or moved
+set touched {}
+foreach inst [[block] getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name] || [dict get $before $name] ne \
+      [list [[$inst getMaster] getName] [$inst getLocation]]} {
+    dict set touched $name 1
+  }
+}
+set rerouted 0
+foreach net [[block] getNets] {
+  if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} {
+    continue
+  }
+  set terms {}
+  set moved 0
+  foreach iterm [$net getITerms] {
+    set name [[$iterm getInst] getName]
+    lappend terms $name/[[$iterm getMTerm] getName]
+    if {[dict exists $touched $name]} {
+      set moved 1
+    }
+  }
+  set name [$net getName]
+  if {$moved || ![dict exists $pins_before $name] || [dict get $pins_before $name] ne [lsort $terms]} {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    incr rerouted
+  }
+}
+puts "route fix: [dict size $touched] cells new, resized or moved; $rerouted nets to route again"
+
+file mkdir $build/reports
+global_route -congestion_report_file $build/reports/14_fix_congestion.rpt -verbose
+detailed_route -droute_end_iter 64 -output_drc $build/reports/14_fix_drc.rpt -verbose 1
+
+# saved before the check, since extraction drops the router's patches
+save_stage 14_fix
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $build/14_fix_after.spef
+set spef $build/14_fix_after.spef
+read_extracted
+read_sdc $sdc
+read_extracted
+report_state after

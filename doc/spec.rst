@@ -650,3 +650,15 @@ is planned at 2 and accepted at 1 or 2, 64 MACs a cycle each over the four
 tiles. At 1 the peak is 64 MACs a cycle and the sustained target cannot be
 met, so 2 is the only setting that meets the requirements, and only 2 is
 built and tested. The cell counts of the first synthesis are in runs/.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 2fa3ae3, the last commit to change rtl/. Every
+level was routed to GDS from it and judged by sign-off (runs/full_pass.rst,
+runs/second_pass.rst, runs/third_pass.rst), and none of those runs called
+for an RTL change: the top's setup, hold and slew misses were layout causes,
+and its rtl check passes once the registers that synthesis folds to
+constants are listed under [[retimed]] in signoff/hadar_dce.toml. A later
+change to rtl/ names the report line, review finding or failing test that
+calls for it in its commit message and in doc/design_review.rst.

@@ -318,6 +318,16 @@ core reset's stem, and sign-off read -94.6 ps at SS from it to four
 clock-gate enables, whose clock pins sit at their taps, before the
 registers.
 
+Routing the whole top again in 13_eco moves its timing by up to 17 ps, so
+the top ends with a stage of its own, 14_fix (flow/route_fix.tcl): it reads
+13_eco's extracted wires at SS and FF, repairs slew, setup (3 ps in hand)
+and hold (4 ps in hand) in that order, places only new and resized cells,
+removes the wires of the nets whose pins changed or whose cells moved, and
+routes only those, every other wire staying as routed. In the third pass it
+took the top from setup -6.5 ps, hold -7.5 ps and four slew misses to
++2.4 ps and +4.6 ps with none (38 cells added, 83 nets routed again), the
+figures that sign-off then gave.
+
 Long wires at the top
 ~~~~~~~~~~~~~~~~~~~~~
 

@@ -151,3 +151,13 @@ recorded run are also in signoff.csv.
      - 0 (router); deck not finished
      - 351.864 x 234.360
      - second_pass.rst
+   * - third pass, top (RTL 2fa3ae3, flow ccf3041)
+     - hadar_dce
+     - GDS after 14_fix, SIGNOFF PASS
+     - +2.4
+     - 0
+     - +4.6 ps
+     - 0
+     - 0 (router); deck passes
+     - 351.864 x 234.360
+     - third_pass.rst

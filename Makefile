@@ -1,6 +1,8 @@
 SHELL := /bin/bash
 LEVELS := dce_tile dce_bank hadar_dce
 SIGNOFF_CORES ?= 8
+# the top's sign-off runs alone, with every level built, and its drc check is most of it
+SIGNOFF_CORES_TOP ?= 13
 CI_OUT := build/ci
 
 include flow/flow.mk
@@ -42,16 +44,16 @@ signoff:
 	@$(MAKE) --no-print-directory signoff-levels; status=$$?; $(MAKE) --no-print-directory signoff-own || status=1; \
 	  exit $$status
 
-signoff_level = signoff run signoff/$(1).toml --record -j $(SIGNOFF_CORES) > $(SIGNOFF_RESULTS)-$(1).log 2>&1; \
+signoff_level = signoff run signoff/$(1).toml --record -j $(2) > $(SIGNOFF_RESULTS)-$(1).log 2>&1; \
   echo $$? > $(SIGNOFF_RESULTS)-$(1).rc; tail -n 1 $(SIGNOFF_RESULTS)-$(1).log
 
 signoff-dce_tile: build/tile/final.gds $(FLOW_VIEWS)/dce_tile_typical.lib $(FLOW_VIEWS)/dce_tile_fast.lib
-	@$(call signoff_level,dce_tile)
+	@$(call signoff_level,dce_tile,$(SIGNOFF_CORES))
 signoff-dce_bank: build/bank/final.gds $(FLOW_VIEWS)/dce_bank_typical.lib $(FLOW_VIEWS)/dce_bank_fast.lib \
     | signoff-dce_tile
-	@$(call signoff_level,dce_bank)
+	@$(call signoff_level,dce_bank,$(SIGNOFF_CORES))
 signoff-hadar_dce: build/top/final.gds | signoff-dce_bank
-	@$(call signoff_level,hadar_dce)
+	@$(call signoff_level,hadar_dce,$(SIGNOFF_CORES_TOP))
 
 signoff-levels: signoff-dce_tile signoff-dce_bank signoff-hadar_dce
 	@failed=0; for level in $(LEVELS); do test "$$(cat $(SIGNOFF_RESULTS)-$$level.rc)" = 0 || failed=1; done; \

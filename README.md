@@ -55,7 +55,7 @@ OpenROAD flow scripts install it (`$FLOW_HOME/platforms/asap7`).
 | command | what it does |
 |---|---|
 | `make ci` | the test command: model tests, bench, coverage and mutants of every level, the bank flow check, the early constraint checks and the floorplan check |
-| `make -j 3 signoff` | every level from its sources to GDS (8 threads a stage), `signoff run --record` on each as soon as it is built, then the project's own checks (hours; `SIGNOFF_CORES` sets the sign-off runs' cores, 8 by default) |
+| `make -j 3 signoff` | every level from its sources to GDS (8 threads a stage), `signoff run --record` on each as soon as it is built, then the project's own checks (hours; `SIGNOFF_CORES` sets the partitions' sign-off cores, 8 by default, and `SIGNOFF_CORES_TOP` the top's, 13) |
 | `make top-place` | every level through synthesis and scan-stitched detailed placement |
 | `make tile-gds bank-gds`, `make tile-views bank-views` | a partition through the tree, hold repair, routing, the routed hold stage, fill and GDS; its abstract and one timing view a corner |
 | `make top-gds`, `make top-fix` | the top through the same stages from the partitions' views, then its ECO on the routed block (14_fix), fill and GDS |

@@ -419,3 +419,49 @@ wire buffer), which failed sign-off's port skew (63.3 ps against 50). With the
 port balance the bank's port skew is 40.3 ps at SS. The routed top's
 figures and misses are in runs/second_pass.rst; its tree rehearsals are in
 runs/top_clock_tree.rst.
+
+Views and flat timing
+---------------------
+
+The top's sign-off reads each partition through its timing view, and flat
+timing (flow/flat_timing.tcl) reads every level's routed netlist and
+parasitics. On the third pass's layouts (RTL 2fa3ae3, flow ccf3041) the two
+disagree at the tile's inputs at SS: flat timing finds -32.0 ps from the top's
+scan_in[0] into u_tile0's first chain register and -20.1 ps from the core
+reset through u_tile0/rst_n to its weight clock gate's enable, where the read
+through the views finds +3.8 and +30.1 ps.
+
+The views are written from the flow SDC, which sets no driving cell and no
+input transition, so write_timing_model gives each input a scalar setup and
+hold constraint for an ideal edge at the pin. At the top the pins see about
+90 to 110 ps of transition, and the first cell inside (a hold buffer) is then
+about 30 ps slower than the view assumes: u_tile0/hold4648 takes 51.3 ps flat
+against 20.5 ps in the tile alone. `make probe-view-slew`
+(flow/probe_view_slew.tcl) writes the tile's slow view again with a 110 ps
+input transition and reads the routed top with it under the functional SDC:
+
+.. list-table::
+   :header-rows: 1
+
+   * - path at SS
+     - flat
+     - tile's view as built
+     - tile's view at 110 ps
+   * - scan_in[0] through u_tile0/scan_in[0]
+     - -32.0 ps
+     - +3.8 ps
+     - -27.2 ps
+   * - core reset through u_tile0/rst_n
+     - -20.1 ps
+     - +30.1 ps
+     - -1.8 ps
+
+The input transition accounts for 31 of the 36 ps on the scan input and 32 of
+the 50 ps on the reset. The reset's other 18 ps is not explained: the probe
+did not separate the top driver's load of the tile's wire from the pin to its
+first cell, nor the clock pin's transition. So the top's sign-off with these
+views is optimistic at partition inputs; it is not optimistic for hold, since
+a slower edge at the pin only delays the data inside. The next pass is to
+write the slow views for the transition that the top delivers at the
+partition pins and to bound that transition in the top's flow SDC; flat
+timing at SS stays pending until then.

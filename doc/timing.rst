@@ -456,12 +456,25 @@ input transition and reads the routed top with it under the functional SDC:
      - +30.1 ps
      - -1.8 ps
 
-The input transition accounts for 31 of the 36 ps on the scan input and 32 of
-the 50 ps on the reset. The reset's other 18 ps is not explained: the probe
-did not separate the top driver's load of the tile's wire from the pin to its
-first cell, nor the clock pin's transition. So the top's sign-off with these
-views is optimistic at partition inputs; it is not optimistic for hold, since
-a slower edge at the pin only delays the data inside. The next pass is to
-write the slow views for the transition that the top delivers at the
-partition pins and to bound that transition in the top's flow SDC; flat
-timing at SS stays pending until then.
+A second cause is in write_timing_model itself: it leaves out the SDC's
+derates. The probe writes the tile's slow view with and without them and
+finds the same constraint (-77.4 ps on scan_in[0]) in both. Worked out from
+the tile's own derated paths at SS, the two constraints would be 16.3 ps
+(scan_in[0]: 109.0 ps of data from the pin, 41.3 ps of setup, 211.4 ps of
+clock to the register) and 21.2 ps (rst_n: 365.4 ps of data, 72.9 ps of
+setup, 71.9 ps of clock to the gate) larger than the view's.
+
+Together the two causes give 47 ps on the scan input, where the gap is 36 ps,
+and 53 ps on the reset, where it is 50 ps; the 11 ps by which they overshoot
+on the scan input is not explained, and the probe did not separate the top
+driver's load of the tile's wire from the pin to its first cell. So the top's
+sign-off with these views is optimistic at partition inputs. Hold is
+affected too: a slower edge at the pin only delays the data inside, but the
+missing derates make the views' hold constraints and clock-to-output arcs
+optimistic by a few percent of the partition's clock insertion. Flat timing
+at FF, which reads every netlist with the derates, passes (+4.2 ps, +11.0 ps
+across partitions). The next pass is to write the slow views for the
+transition that the top delivers at the partition pins, to bound that
+transition in the top's flow SDC, to carry the derates into the views'
+constraints (or judge the interfaces by flat timing in the flow), and to keep
+flat timing at SS pending until then.

@@ -345,6 +345,7 @@ probe-view-slew: $(FLOW_BUILD)/top/final.odb $(FLOW_BUILD)/tile/final.odb $(FLOW
 	cp $(FLOW_VIEWS)/dce_tile.lef $(FLOW_VIEWS)/dce_bank.lef $(FLOW_VIEWS)/dce_bank_slow.lib $(PROBE_DIR)/views/
 	$(call flow_env,tile) VIEW_DIR=$(PROBE_DIR)/views PROBE_STEP=view PROBE_SLEW=110 $(OPENROAD) -no_init -no_splash \
 	  -exit -threads $(FLOW_THREADS) -log $(PROBE_DIR)/view.log flow/probe_view_slew.tcl > /dev/null
+	@grep "^probe" $(PROBE_DIR)/view.log
 	$(call flow_env,top) FLOW_SDC=constraints/hadar_dce_func.sdc PROBE_STEP=top PROBE_NAME="views as built" \
 	  $(OPENROAD) -no_init -no_splash -exit -threads $(FLOW_THREADS) -log $(PROBE_DIR)/top_built.log flow/probe_view_slew.tcl > /dev/null
 	$(call flow_env,top) FLOW_SDC=constraints/hadar_dce_func.sdc VIEW_DIR=$(PROBE_DIR)/views \

@@ -456,6 +456,9 @@ input transition and reads the routed top with it under the functional SDC:
      - +30.1 ps
      - -1.8 ps
 
+The input transition moves the read by 31 ps on the scan input and by 32 ps
+on the reset.
+
 A second cause is in write_timing_model itself: it leaves out the SDC's
 derates. The probe writes the tile's slow view with and without them and
 finds the same constraint (-77.4 ps on scan_in[0]) in both. Worked out from

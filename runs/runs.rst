@@ -161,3 +161,33 @@ recorded run are also in signoff.csv.
      - 0 (router); deck passes
      - 351.864 x 234.360
      - third_pass.rst
+   * - clean checkout, make signoff (commit 3731261)
+     - dce_tile
+     - GDS, SIGNOFF PASS
+     - +30.0
+     - 0
+     - +3.9 ps
+     - 0
+     - 0 (router); deck passes
+     - 89.208 x 100.440
+     - clean_signoff.rst
+   * - clean checkout, make signoff (commit 3731261)
+     - dce_bank
+     - GDS, SIGNOFF PASS
+     - +22.8
+     - 0
+     - +4.8 ps
+     - 0
+     - 0 (router); deck passes
+     - 150.984 x 212.760
+     - clean_signoff.rst
+   * - clean checkout, make signoff (commit 3731261)
+     - hadar_dce
+     - GDS after 14_fix, SIGNOFF PASS
+     - +2.4
+     - 0
+     - +4.6 ps
+     - 0
+     - 0 (router); deck passes
+     - 351.864 x 234.360
+     - clean_signoff.rst

@@ -9,7 +9,7 @@ and a tile partition (`dce_tile`) placed four times.
 
 ![hadar_dce routed, third pass](runs/hadar_dce_routed.png)
 
-The picture is the routed top of the third pass (runs/third_pass.rst):
+The picture is the routed top of the third pass (runs/third_pass.rst), which the clean run rebuilt unchanged:
 the bank in the middle, the four tiles in the corners, and the top's own
 cells and fill in the channels.
 
@@ -19,7 +19,7 @@ The tile's figures come from the first full pass (runs/full_pass.rst), the
 bank's from the second (runs/second_pass.rst) and the top's from the third
 (runs/third_pass.rst): RTL 2fa3ae3, each level through the flow stages of
 make to GDS, judged by `signoff run --record` with extracted parasitics at
-SS, TT and FF in both modes. All three levels are signed off: dce_tile, dce_bank and hadar_dce each end in SIGNOFF PASS. Flat timing at SS (an own check) and one `make signoff` run from a clean checkout are still open.
+SS, TT and FF in both modes. All three levels are signed off: dce_tile, dce_bank and hadar_dce each end in SIGNOFF PASS. One `make -j 3 signoff` from a clean checkout of commit 3731261 built every level again to the same layouts and signed each off again (runs/clean_signoff.rst). Flat timing at SS (an own check) is still open.
 
 | target | required | measured | run |
 |---|---|---|---|
@@ -80,7 +80,7 @@ signoff/pending lists what is still open.
 - doc/verification.rst: the testbench runs
 - doc/timing.rst, doc/floorplan.rst: constraints, budgets, derates, outlines and power grid
 
-## Status (figures: RTL 2fa3ae3; flow 54528f2 for the tile, 4c4492b for the bank, ccf3041 for the top)
+## Status (figures: RTL 2fa3ae3; flow 54528f2 for the tile, 4c4492b for the bank, ccf3041 for the top; all three built again equal and signed off by make signoff at commit 3731261)
 
 RTL freeze: the RTL of commit 2fa3ae3 is frozen (doc/spec.rst, "RTL
 freeze"); a later change to rtl/ names the report, review finding or
@@ -95,11 +95,10 @@ Closed:
 - the arbitration loop keeps 119.3 ps at the generators and 239.0 ps at the bank address registers after routing (DR-6);
 - the scan shift simulation passes on all three routed levels (the top's 13 chains through the partitions' netlists), and fails on each of its bad inputs; the four-state run passes;
 - flat timing at FF passes (hold +4.2 ps, +11.0 ps across partitions);
-- a clean clone built the tile at 8 threads to the same databases, netlist, DEF and views as the build folder, and the bank the same through global routing.
+- `make -j 3 signoff` from a clean checkout of commit 3731261 ran every level to GDS and every check in every mode: each level came out byte-equal to the layouts above (GDS equal by strmcmp, SPEF but for its date), all three sign-off runs ended in SIGNOFF PASS with the same figures, and every own check passed but flat timing at SS (5 h 46 min) (runs/clean_signoff.rst);
 
 Open (signoff/pending has each with its figure):
 - flat timing at SS: -32.0 ps across partitions, on the top's scan_in[0] into u_tile0's first chain register and -20.1 ps on the core reset into u_tile0's weight clock gate enable, paths that the top's sign-off with the tile's views reads as met. The views are optimistic at partition inputs: their constraints are written for an ideal edge at the pin while the top delivers 90 to 110 ps, and write_timing_model leaves out the derates (`make probe-view-slew`, doc/timing.rst, Views and flat timing);
-- `make signoff` has not run from a clean checkout in one run;
 - the locked limits give planned sizes of 48,000 (tile), 38,000 (bank) and 22,000 (top) cells, twice the requirements' estimates of 24,000, 19,000 and 11,000;
 - the top bench drives its inputs from a class through the virtual interface, the pattern that broke the bank bench's gate-level runs under Verilator 5.046; it passes today only because no netlist logic is fed from those inputs alone;
 - the top's rtl check rests 16 of 14,162 compare points on random cycles behind its [[retimed]] entry, and 6 of them (u_bank/round_class[5] and [11], res_tlast, u_result.queue_count among them) never changed in those cycles, so sign-off compared them only at their start states.

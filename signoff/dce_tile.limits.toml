@@ -25,3 +25,8 @@ name = ["clk_core"]
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.030]
+
+# outline at RTL freeze, from the starting utilizations
+[[goal]]
+figure = "die_area_um2"
+max = 9000.0

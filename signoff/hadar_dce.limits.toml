@@ -80,3 +80,8 @@ load_ff = 5.0
 [[goal]]
 figure = "bench_macs_per_cycle"
 min = 115.0
+
+# outline at RTL freeze, from the starting utilizations
+[[goal]]
+figure = "die_area_um2"
+max = 82500.0

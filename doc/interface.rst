@@ -330,9 +330,12 @@ When requests meet
 Resets
 ------
 
-Each reset is asynchronous at its pin, is synchronized in its own domain and
-acts from the third edge of its clock after the pin falls until the third
-edge after it rises.
+Each reset is asynchronous at its pin and is synchronized in its own domain.
+rst_cfg_n acts from the third clk_cfg edge after the pin falls until the
+third edge after it rises. rst_core_n acts from the fourth clk_core edge after
+the pin falls until the fourth edge after it rises, since the core's logic
+and each partition take it from a registered copy of the synchronizer's
+output.
 
 .. list-table::
    :header-rows: 1

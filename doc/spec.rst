@@ -575,8 +575,18 @@ Clocks, resets and modes
 
 The clocks are asynchronous. Each reset enters through a two-flop
 synchronizer in its own domain and resets that domain synchronously, since
-ASAP7 scan flops have no asynchronous reset. Each domain's synchronized
-reset also crosses to the other domain through a two-flop synchronizer and
+ASAP7 scan flops have no asynchronous reset. The core reset's synchronizer
+drives six registered copies and nothing else: one for the top's own logic
+and one beside the rst_n pin of each partition. Without them the
+synchronizer's output crossed the engine to every partition in the cycle in
+which each partition also opens its clock gates, and flat timing at SS
+missed setup at u_tile0's weight clock gate by 20.1 ps (runs/closure.rst).
+With them only a copy's clock-to-output and a short wire lie outside each
+partition's 300 ps reset budget. The copies add one clk_core cycle to both
+edges of the core reset, which therefore acts from the fourth clk_core edge
+after rst_core_n changes. The copies are kept apart in synthesis, which
+would otherwise merge them. Each domain's reset, the top copy on the core
+side, also crosses to the other domain through a two-flop synchronizer and
 clears that side of the command handshake. The edge detectors load their
 synchronizer's output while in reset, so the release of a reset makes no
 edge. Every clock gate wrapper ORs its domain's synchronized reset into its
@@ -598,6 +608,8 @@ Minimum reset lengths
 ~~~~~~~~~~~~~~~~~~~~~
 
 rst_core_n must stay low for at least five clk_cfg periods (50 ns). The
+registered copies delay both edges of the core reset by the same clk_core
+cycle, so the pulse that the core and the port see keeps its length. The
 port's synchronizer needs up to three clk_cfg edges to see the core reset,
 the command toggle is cleared at the next edge, the cleared toggle needs up
 to three clk_core cycles to pass the core's synchronizer, and one

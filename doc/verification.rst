@@ -72,7 +72,7 @@ Checks in every run
    * - a later layer takes no activation or weight beat into a half that an
        earlier layer holds before that layer has begun its last round
      - When requests meet
-   * - act_tready, wgt_tready and res_tvalid stay low from the third
+   * - act_tready, wgt_tready and res_tvalid stay low from the fourth
        clk_core edge after rst_core_n falls, and res_tvalid stays low after
        the reset until a START
      - Resets

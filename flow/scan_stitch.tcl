@@ -4,6 +4,9 @@ load_stage $build/5_global_place.odb
 if {$level eq "bank"} {
   source flow/spares.tcl
 }
+if {$level eq "top"} {
+  source flow/reset_copies.tcl
+}
 
 proc port_net {name} {
   set bterm [[block] findBTerm $name]

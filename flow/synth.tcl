@@ -41,6 +41,9 @@ foreach module [split [string trim $::env(BLACKBOX)]] {
 read_slang {*}$slang_args {*}$::env(RTL)
 hierarchy -check -top $design
 
+# A register behind a (* keep *) wire keeps its own cell, since the core reset's copies share one D and would be merged.
+setattr -set keep 1 w:* a:keep %i %ci1 w:* %d
+
 # coarse
 synth -top $design -flatten -run :fine
 opt -purge

@@ -24,11 +24,11 @@ set trunk_step 55.0
 set bin_size 60.0
 set grid_step 5.0
 
-# Useful skew: registers clocked ahead of the others, by name, with their lead at SS in ps. The core reset
-# synchronizer's last stage drives the rst_n pin of every partition, and the farthest tiles' pins lie about 300 um
-# from it along the channels; a partition's view leaves its reset 300 ps outside, less than the stage's clock-to-output
-# and that wire take (u_tile0/rst_n missed setup by 78.9 ps at SS with the stage on the common tree).
-set early_registers [dict create {core_rst_n$_DFF_P_} 100.0]
+# Useful skew: registers clocked ahead of the others, by name, with their lead at SS in ps. The top's own copy of the
+# core reset reaches clock gate enables across the channels, whose clock pins lie about 150 ps ahead of the registers
+# on the tree (the synchronizer's stage, which drove every partition's rst_n before the copies, missed setup at
+# u_tile0/rst_n by 78.9 ps at SS on the common tree).
+set early_registers [dict create {core_rst_top_n$_DFF_P_} 100.0]
 
 proc master {name} {
   set found [[ord::get_db] findMaster $name]

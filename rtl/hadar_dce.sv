@@ -38,6 +38,12 @@ module hadar_dce
   localparam int TILE_LATENCY = 12;
 
   logic          core_rst_n;
+  (* keep *) logic          core_rst_top_n;
+  (* keep *) logic          core_rst_bank_n;
+  (* keep *) logic          core_rst_tile0_n;
+  (* keep *) logic          core_rst_tile1_n;
+  (* keep *) logic          core_rst_tile2_n;
+  (* keep *) logic          core_rst_tile3_n;
   logic          cfg_rst_n;
   logic          core_rst_seen_n;
   logic          cfg_rst_seen_n;
@@ -119,7 +125,7 @@ module hadar_dce
   logic [127:0]  layer_qmul;
   logic [39:0]   layer_qshift;
   logic          layer_push;
-  logic [9:0]    layer_last_beat;
+  logic [9:1]    layer_last_beat;
   logic          layer_room;
 
   logic [3:0]    wgt_wr_valid;
@@ -143,9 +149,21 @@ module hadar_dce
     .q(cfg_rst_n)
   );
 
+  // One registered copy of the core reset for the top and one beside each
+  // partition, so that no reset crosses the engine inside a cycle that also
+  // opens the clock gates.
+  always_ff @(posedge clk_core) begin
+    core_rst_top_n <= core_rst_n;
+    core_rst_bank_n <= core_rst_n;
+    core_rst_tile0_n <= core_rst_n;
+    core_rst_tile1_n <= core_rst_n;
+    core_rst_tile2_n <= core_rst_n;
+    core_rst_tile3_n <= core_rst_n;
+  end
+
   dce_sync2 u_core_reset_to_cfg (
     .clk(clk_cfg),
-    .d(core_rst_n),
+    .d(core_rst_top_n),
     .q(core_rst_seen_n)
   );
 
@@ -187,7 +205,7 @@ module hadar_dce
   // command crossing
   dce_command u_command (
     .clk_core(clk_core),
-    .rst_n(core_rst_n),
+    .rst_n(core_rst_top_n),
     .port_rst_n(cfg_rst_seen_n),
     .scan_en(scan_en),
     .port_toggle(port_toggle),
@@ -225,7 +243,7 @@ module hadar_dce
     .TILE_LATENCY(TILE_LATENCY)
   ) u_sequencer (
     .clk_core(clk_core),
-    .rst_n(core_rst_n),
+    .rst_n(core_rst_top_n),
     .scan_en(scan_en),
     .command_valid(command_valid),
     .command_op(command_op),
@@ -271,7 +289,7 @@ module hadar_dce
   // north channel
   dce_act_input u_act_input (
     .clk_core(clk_core),
-    .rst_n(core_rst_n),
+    .rst_n(core_rst_top_n),
     .scan_en(scan_en),
     .act_tdata(act_tdata),
     .act_tvalid(act_tvalid),
@@ -297,7 +315,7 @@ module hadar_dce
 
   dce_weight_loader u_weight_loader (
     .clk_core(clk_core),
-    .rst_n(core_rst_n),
+    .rst_n(core_rst_top_n),
     .scan_en(scan_en),
     .wgt_tdata(wgt_tdata),
     .wgt_tvalid(wgt_tvalid),
@@ -320,7 +338,7 @@ module hadar_dce
     .TILE_LATENCY(TILE_LATENCY)
   ) u_result (
     .clk_core(clk_core),
-    .rst_n(core_rst_n),
+    .rst_n(core_rst_top_n),
     .scan_en(scan_en),
     .tile_valid(tile_valid),
     .tile_data(tile_data),
@@ -338,7 +356,7 @@ module hadar_dce
   // partitions
   dce_bank u_bank (
     .clk_core(clk_core),
-    .rst_n(core_rst_n),
+    .rst_n(core_rst_bank_n),
     .scan_en(scan_en),
     .scan_in(scan_in[9:8]),
     .scan_out(scan_out[9:8]),
@@ -368,7 +386,7 @@ module hadar_dce
 
   dce_tile u_tile0 (
     .clk_core(clk_core),
-    .rst_n(core_rst_n),
+    .rst_n(core_rst_tile0_n),
     .scan_en(scan_en),
     .scan_in(scan_in[1:0]),
     .scan_out(scan_out[1:0]),
@@ -392,7 +410,7 @@ module hadar_dce
 
   dce_tile u_tile1 (
     .clk_core(clk_core),
-    .rst_n(core_rst_n),
+    .rst_n(core_rst_tile1_n),
     .scan_en(scan_en),
     .scan_in(scan_in[3:2]),
     .scan_out(scan_out[3:2]),
@@ -416,7 +434,7 @@ module hadar_dce
 
   dce_tile u_tile2 (
     .clk_core(clk_core),
-    .rst_n(core_rst_n),
+    .rst_n(core_rst_tile2_n),
     .scan_en(scan_en),
     .scan_in(scan_in[5:4]),
     .scan_out(scan_out[5:4]),
@@ -440,7 +458,7 @@ module hadar_dce
 
   dce_tile u_tile3 (
     .clk_core(clk_core),
-    .rst_n(core_rst_n),
+    .rst_n(core_rst_tile3_n),
     .scan_en(scan_en),
     .scan_in(scan_in[7:6]),
     .scan_out(scan_out[7:6]),

@@ -54,8 +54,8 @@ interface dce_tb_if;
     end
   end
 
-  // reset models: a two-flop synchronizer a domain, acting from the third edge
-  logic [1:0] core_sync = 2'b00;
+  // reset models: a two-flop synchronizer a domain, the core's followed by its registered copies
+  logic [2:0] core_sync = 3'b000;
   logic core_reset_acted = 1'b1;
   real core_edge_time = 0.0;
   logic [1:0] cfg_sync = 2'b00;
@@ -63,8 +63,8 @@ interface dce_tb_if;
   longint cfg_edge = 0;
 
   always @(posedge clk_core) begin
-    core_reset_acted <= !core_sync[1];
-    core_sync <= {core_sync[0], rst_core_n};
+    core_reset_acted <= !core_sync[2];
+    core_sync <= {core_sync[1:0], rst_core_n};
     core_edge_time <= $realtime;
   end
 

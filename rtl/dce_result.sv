@@ -12,7 +12,7 @@ module dce_result
   output logic [3:0]    gen_stall,
 
   input  logic          layer_push,
-  input  logic [9:0]    layer_last_beat,
+  input  logic [9:1]    layer_last_beat,
   output logic          layer_room,
 
   output logic [63:0]   res_tdata,
@@ -46,7 +46,8 @@ module dce_result
   logic [3:0]          head_valid;
   logic [63:0]         head_data;
 
-  logic [9:0]          queue_last [LAYER_QUEUE_DEPTH];
+  logic [9:1]          last_beat_head;
+  logic [9:1]          last_beat_tail;
   logic                queue_write;
   logic                queue_read;
   logic [1:0]          queue_count;
@@ -156,7 +157,7 @@ module dce_result
   assign queue_read = form && beat_last;
   assign layer_room = queue_count != 2'(LAYER_QUEUE_DEPTH);
   // An empty queue holds no layer, so its unwritten entry must not reach res_tlast.
-  assign beat_last = queue_count != 2'd0 && beat_index == queue_last[0];
+  assign beat_last = queue_count != 2'd0 && beat_index == {last_beat_head, 1'b1};
 
   always_ff @(posedge clk_core) begin
     if (!rst_n) begin
@@ -170,15 +171,15 @@ module dce_result
     end
   end
 
-  // The queue shifts toward entry 0, which always holds the oldest layer.
+  // The queue shifts toward the head, which always holds the oldest layer.
   always_ff @(posedge clk_core) begin
     if (queue_read) begin
-      queue_last[0] <= queue_write && queue_count == 2'd1 ? layer_last_beat : queue_last[1];
+      last_beat_head <= queue_write && queue_count == 2'd1 ? layer_last_beat : last_beat_tail;
     end else if (queue_write && queue_count == 2'd0) begin
-      queue_last[0] <= layer_last_beat;
+      last_beat_head <= layer_last_beat;
     end
     if (queue_write && queue_count == 2'(queue_read ? 2 : 1)) begin
-      queue_last[1] <= layer_last_beat;
+      last_beat_tail <= layer_last_beat;
     end
   end
 

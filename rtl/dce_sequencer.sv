@@ -50,7 +50,7 @@ module dce_sequencer
   input  logic          round_done,
 
   output logic          layer_push,
-  output logic [9:0]    layer_last_beat,
+  output logic [9:1]    layer_last_beat,
   input  logic          layer_room
 );
 
@@ -128,6 +128,8 @@ module dce_sequencer
   logic        send_round;
   logic        run_four_outputs;
   logic [2:0]  rounds;
+  logic [9:0]  last_beat_next;
+  logic [7:0]  class_low;
 
   // command decode
   assign slot_loading = state[command_slot] == SLOT_LOADING;
@@ -421,21 +423,28 @@ module dce_sequencer
     end
   end
 
+  // The last beat index is always odd, so its bit 0 is left out.
+  assign last_beat_next = four_outputs[next_slot] ? 10'({voxels[next_slot], 2'b00} - 1'b1) : 10'({voxels[next_slot], 1'b0} - 1'b1);
+
   always_ff @(posedge clk_core) begin
     if (begin_run) begin
-      layer_last_beat <= four_outputs[next_slot] ? 10'({voxels[next_slot], 2'b00} - 1'b1) : 10'({voxels[next_slot], 1'b0} - 1'b1);
+      layer_last_beat <= last_beat_next[9:1];
     end
   end
 
+  // Each class's top bit is fixed by its generator, so only the low bits are
+  // registered.
   always_ff @(posedge clk_core) begin
     if (send_round) begin
       if (run_four_outputs) begin
-        round_class <= {1'b1, 2'(round_index + 1'b1), 1'b0, 2'(round_index + 1'b1), 1'b1, round_index[1:0], 1'b0, round_index[1:0]};
+        class_low <= {2'(round_index + 1'b1), 2'(round_index + 1'b1), round_index[1:0], round_index[1:0]};
       end else begin
-        round_class <= {1'b1, round_index[0], 1'b1, 1'b0, round_index[0], 1'b1, 1'b1, round_index[0], 1'b0, 1'b0, round_index[0], 1'b0};
+        class_low <= {round_index[0], 1'b1, round_index[0], 1'b1, round_index[0], 1'b0, round_index[0], 1'b0};
       end
     end
   end
+
+  assign round_class = {1'b1, class_low[7:6], 1'b0, class_low[5:4], 1'b1, class_low[3:2], 1'b0, class_low[1:0]};
 
   assign round_extent = extent[run_slot];
   assign round_dilation = dilation[run_slot];

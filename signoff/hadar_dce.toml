@@ -46,10 +46,6 @@ ports = ["scan_out*"]
 stage = "layout"
 reason = "the top's own chains are stitched by location after global placement, so their scan_out bits are tied low in the RTL"
 
-[[retimed]]
-registers = ["round_class[5]", "round_class[11]", "layer_last_beat[0]", "u_result.queue_last"]
-reason = "synthesis merges the sequencer's round-class bits 5 and 11 and the last-beat bit 0, which load the same value under the same enable, and keeps the result queue's two last-beat entries as one 20-bit register without its always-one bits (rtl on the first routed top: 14 RTL registers without a partner, 23 next states through them)"
-
 # Clock-domain crossings between clk_cfg and clk_core (doc/spec.rst, "Register port and crossing" and "Clocks,
 # resets and modes").
 [[crossing]]
@@ -66,7 +62,7 @@ reason = "the register port's reset enters through its own two-flop synchronizer
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["port_toggle", "answer_toggle", "done_gray", "core_status", "act_tlast_error", "u_sequencer.state", "u_weight_loader.tlast_error", "cfg_rst_n", "core_rst_n"]
+from = ["port_toggle", "answer_toggle", "done_gray", "core_status", "act_tlast_error", "u_sequencer.state", "u_weight_loader.tlast_error", "cfg_rst_n", "core_rst_top_n"]
 reason = "the command and answer toggles, the Gray-coded layer count, the slot states and error levels, and each domain's synchronized reset pass two-flop synchronizers in the other domain"
 
 [[crossing]]

@@ -59,6 +59,10 @@ set_input_delay {*}$core -max 400 $core_control
 set_input_delay {*}$core -min 0 $core_control
 set_input_delay {*}$cfg -max 4000 [get_ports {rst_cfg_n scan_in[12]}]
 set_input_delay {*}$cfg -min 0 [get_ports {rst_cfg_n scan_in[12]}]
+
+# The scan inputs reach only the chains' SI pins, which scan_en, held low in this mode, leaves unselected (make
+# scan-ports checks both on the routed engine). The shift mode times them.
+set_false_path -from [get_ports scan_in*]
 set core_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]
   scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11]}]
 set_output_delay {*}$core -max 400 $core_scan_out

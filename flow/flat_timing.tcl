@@ -8,45 +8,8 @@ set ::env(SIGNOFF_ROLE) $role
 set ::env(SIGNOFF_CORNER) $corner
 file mkdir $out
 
-# sta has no suppress_message (OpenROAD's); the warning it would hide is the libraries' unit notice
-if {[info commands suppress_message] ne ""} {
-  suppress_message STA 1212
-}
-foreach flavour {R L} {
-  foreach family {AO OA SIMPLE} {
-    read_liberty $lib_dir/asap7sc7p5t_${family}_${flavour}VT_${corner}_nldm_211120.lib
-  }
-  read_liberty $lib_dir/asap7sc7p5t_INVBUF_${flavour}VT_${corner}_nldm_220122.lib
-  read_liberty $lib_dir/asap7sc7p5t_SEQ_${flavour}VT_${corner}_nldm_220123.lib
-}
-foreach macro {fakeram_256x128 fakeram_256x64 fakeregfile_128x64} {
-  read_liberty $platform/lib/NLDM/$macro.lib
-}
-
-foreach level {tile bank top} {
-  set netlist $::env(FLAT_BUILD)/$level/final.v
-  if {![file exists $netlist]} {
-    error "flat timing: missing $netlist"
-  }
-  read_verilog $netlist
-}
-link_design hadar_dce
-
-set spefs [list {} $::env(FLAT_BUILD)/top/final.spef]
-foreach instance {u_tile0 u_tile1 u_tile2 u_tile3} {
-  lappend spefs $instance $::env(FLAT_BUILD)/tile/final.spef
-}
-lappend spefs u_bank $::env(FLAT_BUILD)/bank/final.spef
-foreach {instance spef} $spefs {
-  if {![file exists $spef]} {
-    error "flat timing: missing $spef"
-  }
-  if {$instance eq ""} {
-    read_spef $spef
-  } else {
-    read_spef -path $instance $spef
-  }
-}
+source flow/flat_load.tcl
+flat_parasitics
 
 # The top's constraints see the partitions' registers as its own. The SRAMs' derates are the partitions' own, since
 # the top's constraints name no memory.
@@ -81,6 +44,82 @@ foreach {kind side} {setup max hold min} {
     }
   }
   dict set crossing $kind $worst
+}
+
+# Interface paths read both ways: the 20 worst partition pins as the views read them, and the 20 worst crossing
+# paths as flat timing finds them, each with the other reading (the views' table from flow/interface_views.tcl).
+proc partition_of {name} {
+  set head [lindex [split $name /] 0]
+  return [expr {[regexp {^u_(tile\d|bank)$} $head] ? $head : "top"}]
+}
+proc crossing_pin {path} {
+  set previous ""
+  foreach point [get_property $path points] {
+    set pin [get_property $point pin]
+    set side [partition_of [get_full_name $pin]]
+    if {$previous ne "" && $side ne [lindex $previous 1]} {
+      set inner [expr {$side ne "top" ? $pin : [lindex $previous 0]}]
+      return [get_full_name [get_nets -of_objects $inner]]
+    }
+    set previous [list $pin $side]
+  }
+  return ""
+}
+if {[info exists ::env(FLAT_INTERFACE)]} {
+  set kind [dict get {SS setup FF hold} $corner]
+  set side [dict get {setup max hold min} $kind]
+  set column [dict get {setup 2 hold 3} $kind]
+  set views {}
+  set stream [open $::env(FLAT_INTERFACE)]
+  foreach line [split [string trim [read $stream]] \n] {
+    dict set views [lindex $line 0] [lindex $line $column]
+  }
+  close $stream
+  if {![dict size $views]} {
+    error "flat timing: empty interface table $::env(FLAT_INTERFACE)"
+  }
+  set timed {}
+  dict for {pin slack} $views {
+    if {$slack ne "-"} {
+      lappend timed [list $pin $slack]
+    }
+  }
+  set ranked [lsort -real -index 1 $timed]
+  set rows {}
+  foreach entry [lrange $ranked 0 19] {
+    lassign $entry pin view
+    set paths [find_timing_paths -through [get_pins $pin] -path_delay $side -group_path_count 1 -endpoint_path_count 1]
+    set flat [expr {[llength $paths] ? [format %.1f [expr {[[lindex $paths 0] slack] * 1e12}]] : "-"}]
+    dict set rows $pin [list $view $flat views]
+  }
+  set found 0
+  foreach path [find_timing_paths -path_delay $side -group_path_count 2000 -endpoint_path_count 1] {
+    if {[partition_of [get_full_name [get_property $path startpoint]]] eq \
+        [partition_of [get_full_name [get_property $path endpoint]]]} {
+      continue
+    }
+    set pin [crossing_pin $path]
+    if {$pin eq "" || [dict exists $rows $pin]} {
+      continue
+    }
+    set view [expr {[dict exists $views $pin] ? [dict get $views $pin] : "-"}]
+    dict set rows $pin [list $view [format %.1f [expr {[$path slack] * 1e12}]] flat]
+    if {[incr found] == 20} {
+      break
+    }
+  }
+  set table [open $out/interface.txt w]
+  set worst 0.0
+  dict for {pin row} $rows {
+    lassign $row view flat source
+    set difference [expr {$view ne "-" && $flat ne "-" ? [format %.1f [expr {$view - $flat}]] : "-"}]
+    if {$difference ne "-" && abs($difference) > abs($worst)} {
+      set worst $difference
+    }
+    puts $table "$pin $kind $view $flat $difference $source"
+  }
+  close $table
+  puts [format "flat %s interface: %d pins, worst view less flat %+.1f ps" $corner [dict size $rows] $worst]
 }
 
 set result [open $out/flat.txt w]

@@ -113,6 +113,7 @@ $(FLOW_BUILD)/$(1)/8_place.odb.sig: $(FLOW_BUILD)/$(1)/7_repair.odb flow/detail_
     constraints/$$($(1)_DESIGN)_flow.sdc
 
 $(FLOW_BUILD)/$(1)/6_stitch.odb.sig: flow/spares.tcl
+$(FLOW_BUILD)/$(1)/6_stitch.odb.sig: flow/reset_copies.tcl
 
 $(FLOW_BUILD)/$(1)/9_cts.odb: $(FLOW_BUILD)/$(1)/9_cts.odb.sig
 	$$(call flow_run,$(1),9_cts,clock_tree)
@@ -273,12 +274,48 @@ tile-check-faults: $(FLOW_BUILD)/tile/8_place.odb flow/check_floorplan.tcl flow/
 FLAT_OUT := $(FLOW_BUILD)/flat
 FLAT_INPUTS := $(foreach level,tile bank top,$(FLOW_BUILD)/$(level)/final.v $(FLOW_BUILD)/$(level)/final.spef)
 
-flat-%: $(FLAT_INPUTS) flow/flat_timing.tcl constraints/hadar_dce_func.sdc $(FLOW_LIBS)
+flat-%: $(FLAT_INPUTS) flow/flat_timing.tcl flow/flat_load.tcl constraints/hadar_dce_func.sdc $(FLOW_LIBS)
 	@mkdir -p $(FLAT_OUT)/$*
 	FLAT_CORNER=$* FLAT_OUT=$(FLAT_OUT)/$* FLAT_BUILD=$(FLOW_BUILD) FLAT_SDC=constraints/hadar_dce_func.sdc \
 	  LIB_DIR=$(FLOW_LIB) sta -no_init -no_splash -exit -threads $(FLOW_THREADS) flow/flat_timing.tcl \
 	  > $(FLAT_OUT)/$*/flat.log 2>&1; status=$$?; grep "^flat" $(FLAT_OUT)/$*/flat.log || tail -5 $(FLAT_OUT)/$*/flat.log; \
 	  exit $$status
+
+# interface paths read through the views, as the top's sign-off reads them, and flat: setup at SS, hold at FF
+INTERFACE_OUT := $(FLOW_BUILD)/interface
+interface-%: $(FLAT_INPUTS) $(FLOW_BUILD)/top/final.odb flow/interface_views.tcl flow/flat_timing.tcl flow/flat_load.tcl \
+    constraints/hadar_dce_func.sdc $(FLOW_LIBS)
+	@mkdir -p $(INTERFACE_OUT)/$*
+	$(call flow_env,top) FLOW_SDC=constraints/hadar_dce_func.sdc INTERFACE_CORNER=$* \
+	  INTERFACE_OUT=$(INTERFACE_OUT)/$*/views.txt $(OPENROAD) -no_init -no_splash -exit -threads $(FLOW_THREADS) \
+	  -log $(INTERFACE_OUT)/$*/views.log flow/interface_views.tcl > /dev/null
+	-FLAT_CORNER=$* FLAT_OUT=$(INTERFACE_OUT)/$* FLAT_BUILD=$(FLOW_BUILD) FLAT_SDC=constraints/hadar_dce_func.sdc \
+	  FLAT_INTERFACE=$(INTERFACE_OUT)/$*/views.txt LIB_DIR=$(FLOW_LIB) sta -no_init -no_splash -exit \
+	  -threads $(FLOW_THREADS) flow/flat_timing.tcl > $(INTERFACE_OUT)/$*/flat.log 2>&1
+	@grep "^flat $* interface" $(INTERFACE_OUT)/$*/flat.log || { tail -5 $(INTERFACE_OUT)/$*/flat.log; exit 1; }
+
+# the functional mode's false path from scan_in, on the routed netlists, and the check failing on a data pin moved
+# onto a chain input and on a scan enable cut off
+SCAN_PORTS_OUT := $(FLOW_BUILD)/scan_ports
+SCAN_PORTS_INPUTS := $(foreach level,tile bank top,$(FLOW_BUILD)/$(level)/final.v) flow/scan_ports.tcl \
+  flow/flat_load.tcl constraints/hadar_dce_flow.sdc $(FLOW_LIBS)
+scan_ports_run = SCAN_PORTS_OUT=$(SCAN_PORTS_OUT)/$(1) SCAN_PORTS_FAULT=$(2) FLAT_BUILD=$(FLOW_BUILD) LIB_DIR=$(FLOW_LIB) \
+  sta -no_init -no_splash -exit -threads $(FLOW_THREADS) flow/scan_ports.tcl > $(SCAN_PORTS_OUT)/$(1).log 2>&1
+
+scan-ports: $(SCAN_PORTS_INPUTS)
+	@mkdir -p $(SCAN_PORTS_OUT)
+	@$(call scan_ports_run,engine,); status=$$?; grep "^scan ports" $(SCAN_PORTS_OUT)/engine.log || \
+	  tail -5 $(SCAN_PORTS_OUT)/engine.log; exit $$status
+
+scan-ports-faults: $(SCAN_PORTS_INPUTS)
+	@mkdir -p $(SCAN_PORTS_OUT)
+	@for fault in d_pin se_pin; do \
+	  $(call scan_ports_run,$$fault,$$fault); status=$$?; \
+	  grep -q "scan ports: FAIL" $(SCAN_PORTS_OUT)/$$fault.log && test $$status -ne 0 && \
+	    echo "scan ports check fails on $$fault, as it must" || { echo "scan ports check passed $$fault"; exit 1; }; \
+	done
+
+.PHONY: scan-ports scan-ports-faults
 
 # insertion delay and spread at the registers and SRAMs of a routed level
 clock-%: $(FLOW_BUILD)/%/final.odb flow/clock_report.tcl $(FLOW_COMMON)

@@ -188,6 +188,7 @@ package dce_bench_pkg;
         drive_act();
         drive_wgt();
         drive_res_ready();
+        ->vif.core_drive;
         #(core_period / 4.0);
         sample_core();
       end
@@ -198,13 +199,13 @@ package dce_bench_pkg;
         return;
       end
       if (act_queue.size() > 0 && $urandom_range(99) >= act_gap_pct) begin
-        vif.act_tvalid = 1'b1;
-        vif.act_tdata = act_queue[0].act_word(act_beat);
-        vif.act_tlast = act_queue[0].act_last_flag(act_beat);
+        vif.act_tvalid_next = 1'b1;
+        vif.act_tdata_next = act_queue[0].act_word(act_beat);
+        vif.act_tlast_next = act_queue[0].act_last_flag(act_beat);
       end else begin
-        vif.act_tvalid = 1'b0;
-        vif.act_tdata = {$urandom, $urandom, $urandom, $urandom};
-        vif.act_tlast = 1'($urandom);
+        vif.act_tvalid_next = 1'b0;
+        vif.act_tdata_next = {$urandom, $urandom, $urandom, $urandom};
+        vif.act_tlast_next = 1'($urandom);
       end
     endfunction
 
@@ -213,13 +214,13 @@ package dce_bench_pkg;
         return;
       end
       if (wgt_queue.size() > 0 && $urandom_range(99) >= wgt_gap_pct) begin
-        vif.wgt_tvalid = 1'b1;
-        vif.wgt_tdata = wgt_queue[0].wgt_word(wgt_beat);
-        vif.wgt_tlast = wgt_queue[0].wgt_last_flag(wgt_beat);
+        vif.wgt_tvalid_next = 1'b1;
+        vif.wgt_tdata_next = wgt_queue[0].wgt_word(wgt_beat);
+        vif.wgt_tlast_next = wgt_queue[0].wgt_last_flag(wgt_beat);
       end else begin
-        vif.wgt_tvalid = 1'b0;
-        vif.wgt_tdata = {$urandom, $urandom};
-        vif.wgt_tlast = 1'($urandom);
+        vif.wgt_tvalid_next = 1'b0;
+        vif.wgt_tdata_next = {$urandom, $urandom};
+        vif.wgt_tlast_next = 1'($urandom);
       end
     endfunction
 
@@ -243,10 +244,10 @@ package dce_bench_pkg;
 
     function void drive_res_ready();
       case (res_mode)
-        0: vif.res_tready = 1'b1;
-        1: vif.res_tready = ($urandom_range(99) >= res_stall_pct);
-        2: vif.res_tready = !in_drop_window();
-        default: vif.res_tready = 1'b0;
+        0: vif.res_tready_next = 1'b1;
+        1: vif.res_tready_next = ($urandom_range(99) >= res_stall_pct);
+        2: vif.res_tready_next = !in_drop_window();
+        default: vif.res_tready_next = 1'b0;
       endcase
     endfunction
 
@@ -561,10 +562,11 @@ package dce_bench_pkg;
         wait (agent_go);
         agent_go = 1'b0;
         @(negedge vif.clk_cfg);
-        vif.cfg_req = 1'b1;
-        vif.cfg_we = agent_we;
-        vif.cfg_addr = agent_addr;
-        vif.cfg_wdata = agent_wdata;
+        vif.cfg_req_next = 1'b1;
+        vif.cfg_we_next = agent_we;
+        vif.cfg_addr_next = agent_addr;
+        vif.cfg_wdata_next = agent_wdata;
+        ->vif.cfg_drive;
         #(cfg_period / 4.0);
         while (!vif.cfg_sync[1]) begin
           @(negedge vif.clk_cfg);
@@ -602,10 +604,11 @@ package dce_bench_pkg;
         access_ack_core = core_cycle;
         if (!agent_keep || !agent_acked) begin
           @(negedge vif.clk_cfg);
-          vif.cfg_req = 1'b0;
-          vif.cfg_we = 1'($urandom);
-          vif.cfg_addr = 8'($urandom);
-          vif.cfg_wdata = $urandom;
+          vif.cfg_req_next = 1'b0;
+          vif.cfg_we_next = 1'($urandom);
+          vif.cfg_addr_next = 8'($urandom);
+          vif.cfg_wdata_next = $urandom;
+          ->vif.cfg_drive;
         end
         agent_done = 1'b1;
       end
@@ -1073,18 +1076,20 @@ package dce_bench_pkg;
 
     task pulse(input bit core, input bit cfg, input real length);
       if (core) begin
-        vif.rst_core_n = 1'b0;
+        vif.rst_core_n_next = 1'b0;
       end
       if (cfg) begin
-        vif.rst_cfg_n = 1'b0;
+        vif.rst_cfg_n_next = 1'b0;
       end
+      ->vif.reset_drive;
       #(length);
       if (core) begin
-        vif.rst_core_n = 1'b1;
+        vif.rst_core_n_next = 1'b1;
       end
       if (cfg) begin
-        vif.rst_cfg_n = 1'b1;
+        vif.rst_cfg_n_next = 1'b1;
       end
+      ->vif.reset_drive;
     endtask
 
     // port out of core reset
@@ -1143,8 +1148,9 @@ package dce_bench_pkg;
       #(100.0 + core_period * 0.05);
       wait (vif.core_reset_acted && vif.cfg_reset_acted);
       monitors_on = 1'b1;
-      vif.rst_core_n = 1'b1;
-      vif.rst_cfg_n = 1'b1;
+      vif.rst_core_n_next = 1'b1;
+      vif.rst_cfg_n_next = 1'b1;
+      ->vif.reset_drive;
       wait_port_ready();
       expect_read(ADDR_ID, ID_VALUE);
 

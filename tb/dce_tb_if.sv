@@ -29,6 +29,50 @@ interface dce_tb_if;
   logic [12:0] scan_in = '0;
   logic [12:0] scan_out;
 
+  // next values, set by the bench
+  logic rst_core_n_next = 1'b0;
+  logic rst_cfg_n_next = 1'b0;
+  logic [127:0] act_tdata_next = '0;
+  logic act_tvalid_next = 1'b0;
+  logic act_tlast_next = 1'b0;
+  logic [63:0] wgt_tdata_next = '0;
+  logic wgt_tvalid_next = 1'b0;
+  logic wgt_tlast_next = 1'b0;
+  logic res_tready_next = 1'b0;
+  logic cfg_req_next = 1'b0;
+  logic cfg_we_next = 1'b0;
+  logic [7:0] cfg_addr_next = '0;
+  logic [31:0] cfg_wdata_next = '0;
+  event core_drive;
+  event cfg_drive;
+  event reset_drive;
+
+  // The ports are written here and never by a class through the virtual interface. Verilator 5.046 does not
+  // re-evaluate logic that only such writes feed, so a gate netlist would keep its input gates at their
+  // values from time zero. The bench sets a group's next values and then triggers its event, so each port
+  // changes in the time step in which the bench computes it, which for the resets is clear of any clock edge.
+  always @(core_drive) begin
+    act_tdata <= act_tdata_next;
+    act_tvalid <= act_tvalid_next;
+    act_tlast <= act_tlast_next;
+    wgt_tdata <= wgt_tdata_next;
+    wgt_tvalid <= wgt_tvalid_next;
+    wgt_tlast <= wgt_tlast_next;
+    res_tready <= res_tready_next;
+  end
+
+  always @(cfg_drive) begin
+    cfg_req <= cfg_req_next;
+    cfg_we <= cfg_we_next;
+    cfg_addr <= cfg_addr_next;
+    cfg_wdata <= cfg_wdata_next;
+  end
+
+  always @(reset_drive) begin
+    rst_core_n <= rst_core_n_next;
+    rst_cfg_n <= rst_cfg_n_next;
+  end
+
   // clocks
   // They toggle here and not in a class task, because Verilator then takes a gated register's data after the
   // flops that feed it have already moved on the same edge.

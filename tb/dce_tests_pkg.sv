@@ -575,10 +575,11 @@ package dce_tests_pkg;
       int latency;
 
       @(negedge vif.clk_cfg);
-      vif.cfg_req = 1'b1;
-      vif.cfg_we = 1'b1;
-      vif.cfg_addr = addr;
-      vif.cfg_wdata = value;
+      vif.cfg_req_next = 1'b1;
+      vif.cfg_we_next = 1'b1;
+      vif.cfg_addr_next = addr;
+      vif.cfg_wdata_next = value;
+      ->vif.cfg_drive;
       #(cfg_period / 2.0 + 1.0);
       fork
         pulse(1'b0, 1'b1, 50.0);
@@ -617,7 +618,8 @@ package dce_tests_pkg;
       end
       shadow_write(addr, value);
       @(negedge vif.clk_cfg);
-      vif.cfg_req = 1'b0;
+      vif.cfg_req_next = 1'b0;
+      ->vif.cfg_drive;
       $display("write held through rst_cfg_n taken %0d cycles after the reset, %0d acknowledges before it", latency,
                early);
     endtask

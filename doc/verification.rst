@@ -17,8 +17,9 @@ Bench
    * - file
      - content
    * - tb/dce_tb_if.sv
-     - the port signals and a model of each reset synchronizer, which tells
-       the bench at which edge a reset acts
+     - the port signals, the clocks, the copies of the bench's next values
+       to the ports, and a model of each reset synchronizer, which tells the
+       bench at which edge a reset acts
    * - tb/dce_tb_pkg.sv
      - register map and codes, and the layer class with its stream words,
        its reference results and its result beats in stream order
@@ -35,6 +36,17 @@ first clk_cfg edge falls at a phase that the seed picks, clear of the
 clk_core edges. The bench drives inputs after a falling edge and samples
 outputs a quarter period before the rising edge, so no check depends on the
 order of events within a time step. Reset pins never change on a clock edge.
+
+No port is written from a class through the virtual interface, because
+Verilator 5.046 does not re-evaluate logic that only such writes feed, and
+the input gates of a netlist would keep their values from time zero. The
+bench writes next values into the interface and then triggers the event of
+their group (the streams with res_tready, the register port, the resets).
+The interface copies the group to the ports with nonblocking assignments in
+that time step. A copy at the falling edge, as in the bank bench, would not
+serve the resets, which the reset sweep moves in steps of 1 ns. Gate-level
+runs of the top (sign-off's gatesim) need its built netlists and have not
+been made with these copies.
 
 The reference computes the 27-tap sum over 16 input channels with zero
 outside the slab, then ``clamp((acc * m + r) >> s, -128, 127)`` with the
@@ -273,16 +285,14 @@ inside the design and calls no other language.
 
 clk_core runs at the period given by ``+period_ns``. The bench sets the
 inputs of each cycle, rst_n included, at the rising edge before it, and the
-interface applies them at the falling edge with nonblocking assignments. No
-port is written from a class through the virtual interface, because
-Verilator 5.046 does not re-evaluate logic that only such writes feed, and
-the input gates of a netlist would keep their values from time zero. The
-senders keep to the partition interface: a fill beat goes out only when the
-fill_ready sampled in the previous cycle was high, the fill descriptor stays
-static from fill_start to fill_done, and a round is sent only after the
-round_start of the round before it. Except in the workload run, the
-descriptor and data inputs carry random values whenever they are not valid
-or not held.
+interface applies them at the falling edge with nonblocking assignments. As
+in the top bench, no port is written from a class through the virtual
+interface. The senders keep to the partition interface: a fill beat goes out
+only when the fill_ready sampled in the previous cycle was high, the fill
+descriptor stays static from fill_start to fill_done, and a round is sent
+only after the round_start of the round before it. Except in the workload
+run, the descriptor and data inputs carry random values whenever they are
+not valid or not held.
 
 The model runs three cycles behind the outputs. A stall driven in cycle k
 reaches the loop in cycle k+1, and a step granted in cycle n appears at the
@@ -471,9 +481,3 @@ that could fail on it.
      - ``~rst_n`` stuck at 0 in fill entry 0's clock gate (control)
      - entry 0 has no reset and is always written before it is read; only the
        write data at the SRAM pins during reset differs
-
-The bench stimulus also leaves one hazard: the top bench writes the engine's
-inputs from a class through the virtual interface. Under Verilator 5.046 that
-left the bank's gate-level runs with stale logic until the bank bench moved
-its drives into the interface; the top bench passes only because no netlist
-logic is fed from those inputs alone.

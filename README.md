@@ -100,7 +100,7 @@ Closed:
 Open (signoff/pending has each with its figure):
 - flat timing at SS: -32.0 ps across partitions, on the top's scan_in[0] into u_tile0's first chain register and -20.1 ps on the core reset into u_tile0's weight clock gate enable, paths that the top's sign-off with the tile's views reads as met. The views are optimistic at partition inputs: their constraints are written for an ideal edge at the pin while the top delivers 90 to 110 ps, and write_timing_model leaves out the derates (`make probe-view-slew`, doc/timing.rst, Views and flat timing);
 - the locked limits give planned sizes of 48,000 (tile), 38,000 (bank) and 22,000 (top) cells, twice the requirements' estimates of 24,000, 19,000 and 11,000;
-- the top bench drives its inputs from a class through the virtual interface, the pattern that broke the bank bench's gate-level runs under Verilator 5.046; it passes today only because no netlist logic is fed from those inputs alone;
+- the top bench's gate-level runs (sign-off's gatesim) need the top's built netlists and have not been repeated with the interface drives of fbb9580; on the RTL its runs, coverage and mutant scores are unchanged (`signoff run signoff/hadar_dce.toml --only lock,design,bench,coverage,mutants`);
 - the top's rtl check rests 16 of 14,162 compare points on random cycles behind its [[retimed]] entry, and 6 of them (u_bank/round_class[5] and [11], res_tlast, u_result.queue_count among them) never changed in those cycles, so sign-off compared them only at their start states.
 
 Found and fixed in the third pass: the top's reset-to-clock-gate setup (hold repair at FF alone on the routed block; the routed stage now reads SS too), its clock slew (leaves cut at 40 um), its data slew on long channel wires (repeaters on wires over 100 um), its last hold and setup misses (the 14_fix ECO, which routes only what it changes), and its rtl check ([[retimed]] for the registers that synthesis folds to constants).

@@ -353,3 +353,16 @@ probe-view-slew: $(FLOW_BUILD)/top/final.odb $(FLOW_BUILD)/tile/final.odb $(FLOW
 	  -no_init -no_splash -exit -threads $(FLOW_THREADS) -log $(PROBE_DIR)/top_slew.log flow/probe_view_slew.tcl > /dev/null
 	@grep -h "^probe" $(PROBE_DIR)/top_built.log $(PROBE_DIR)/top_slew.log
 .PHONY: probe-view-slew
+
+# The routed engine drawn by flow/picture_engine.py from the top's GDS, each partition's own GDS in its place, the
+# macros from their LEF outlines. It draws the layouts as they stand and builds none of them; runs/hadar_dce_engine.png
+# is a copy of its picture.
+PICTURE_TOP_GDS ?= $(FLOW_BUILD)/top/final.gds
+PICTURE_TILE_GDS ?= $(FLOW_BUILD)/tile/final.gds
+PICTURE_BANK_GDS ?= $(FLOW_BUILD)/bank/final.gds
+PICTURE_ENGINE_PNG ?= $(FLOW_BUILD)/picture/hadar_dce_engine.png
+picture-engine: flow/picture_engine.py
+	$(PYTHON_EXE) flow/picture_engine.py --top $(PICTURE_TOP_GDS) --partition $(tile_DESIGN)=$(PICTURE_TILE_GDS) \
+	  --partition $(bank_DESIGN)=$(PICTURE_BANK_GDS) $(addprefix --macro-lef ,$(FLOW_MACRO_LEFS)) \
+	  --png $(PICTURE_ENGINE_PNG)
+.PHONY: picture-engine

@@ -168,3 +168,27 @@ second review of the plan that read it without running anything.
        with the core's code. If the port sees the core reset first, it
        finishes the access with CORE_RESET.
      - Bench runs test=core_reset and test=reset_sweep.
+   * - CL-1
+     - Flat timing at SS on the routed engine of RTL 2fa3ae3 missed setup by
+       20.1 ps from the core reset synchronizer through u_tile0/rst_n to
+       the tile's weight clock gate enable. The synchronizer's output
+       crossed the engine in 390 ps of wire and buffers before the tile's
+       341 ps inside, and the tile's view read the path as met.
+     - serious
+     - One registered copy of the synchronized core reset for the top and
+       one placed beside each partition's rst_n pin, so the core reset acts
+       from the fourth clk_core edge after rst_core_n changes (RTL change
+       after freeze).
+     - make flat-SS on the routed engine, the top bench's reset runs
+       (test=core_reset, test=reset_sweep, test=limits) against the
+       interface's fourth-edge rule.
+   * - CL-2
+     - The top's rtl check found four registers that synthesis folds to
+       constants (round_class bits 5 and 11, the last-beat bit 0, and the
+       result queue's last-beat entries, kept as one 20-bit register without
+       their always-one bits), so it compared 16 points on random cycles,
+       6 of which never changed.
+     - minor
+     - The constant bits are assigned, not registered, and the queue's two
+       entries are named apart (RTL change after freeze).
+     - Sign-off's rtl check with no [[retimed]] entry.

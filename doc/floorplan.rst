@@ -16,34 +16,51 @@ Outlines
 
    * - level
      - width x height
+     - area
      - cells (flops as scan flops)
      - macros
      - utilization
    * - dce_tile
-     - 87.480 x 102.600 um
+     - 89.208 x 100.440 um
+     - 8,960 um2
      - 3,568 um2
      - 1,264 um2
-     - 54%
+     - 53.9%
    * - dce_bank
-     - 147.528 x 217.080 um
-     - 3,466 um2
+     - 150.984 x 212.760 um
+     - 32,123 um2
+     - 3,002 um2
      - 11,236 um2
-     - 46%
+     - 44.3%
    * - hadar_dce
-     - 344.952 x 238.680 um
-     - 2,342 um2
+     - 351.864 x 234.360 um
+     - 82,463 um2
+     - 2,405 um2
      - partitions
-     - 16% of the channels
+     - 16.6% of the channels
 
-The tile's area is its cells and macros at 54%, at the aspect of the first
-plan (84 by 95 um). The bank's height is fixed by the tiles, two tile heights
-and the 11.88 um channel between them, and its width follows from its area at
-46%. The top adds the channels to the partitions. Heights step by 2.16 um from
-1.08 um and widths by 0.432 um from 0.216 um, so that rows come in pairs and
-every pin on an M4 or M5 track stays on a track when a tile is mirrored or
-turned. The core of each level stands 0.54 um from the top and bottom edges and
-0.432 um from the sides, so that the vias of the outer rails stay inside the
-die.
+The cell areas are those of the synthesized netlists of RTL 2fa3ae3, with
+every flop counted as its scan flop, and the outlines are the ones that
+flow/floorplan.tcl derives from them (2_floorplan.log of each level). Since
+RTL freeze the areas are limits (die_area_um2 at most 9,000, 32,200 and
+82,500 um2).
+
+The tile's outline holds its cells and macros at 54% utilization with a
+height-to-width aspect of 0.89. This gives 8,948 um2, a height of
+sqrt(8,948 / 0.89) = 100.27 um and a width of 89.09 um, which snap up to
+the grids below as 100.440 and 89.208 um. The bank's height is two tile
+heights and the 11.88 um channel between them (212.760 um). The engine is
+1.5:1, so its height of 212.760 um and two 10.8 um edge channels
+(234.360 um) give a width of 351.54 um, which snaps to 351.864 um. The bank
+takes the width that the core margins, the two tiles and the two 10.8 um
+side channels leave, 150.984 um, which holds its cells and SRAMs at 44.3%.
+The aspect of 0.89 was chosen so that this width stays near the bank's
+planned 46%, and above the 4 SRAM widths, pin channels and edges that its
+macro rows need. Heights step by 2.16 um from 1.08 um and widths by
+0.432 um from 0.216 um, so that rows come in pairs and every pin on an M4 or
+M5 track stays on a track when a tile is mirrored or turned. The core of
+each level stands 0.54 um from the top and bottom edges and 0.432 um from the
+sides, so that the vias of the outer rails stay inside the die.
 
 Top
 ---

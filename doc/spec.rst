@@ -666,11 +666,12 @@ built and tested. The cell counts of the first synthesis are in runs/.
 RTL freeze
 ----------
 
-The RTL is frozen at commit 2fa3ae3, the last commit to change rtl/. Every
-level was routed to GDS from it and judged by sign-off (runs/full_pass.rst,
-runs/second_pass.rst, runs/third_pass.rst), and none of those runs called
-for an RTL change: the top's setup, hold and slew misses were layout causes,
-and its rtl check passes once the registers that synthesis folds to
-constants are listed under [[retimed]] in signoff/hadar_dce.toml. A later
-change to rtl/ names the report line, review finding or failing test that
-calls for it in its commit message and in doc/design_review.rst.
+The RTL was frozen at commit 2fa3ae3, from which every level was routed to
+GDS and judged by sign-off (runs/full_pass.rst, runs/second_pass.rst,
+runs/third_pass.rst). Two changes followed, each called for by a report on
+that routed engine (doc/design_review.rst, CL-1 and CL-2): the core reset's
+registered copies, for a flat timing miss at SS, and the removal of the
+register bits that synthesis folds to constants, for the top's rtl check.
+The tile and the bank are unchanged by both. A later change to rtl/ names
+the report line, review finding or failing test that calls for it in its
+commit message and in doc/design_review.rst.

@@ -59,7 +59,13 @@ proc crossing_pin {path} {
     set side [partition_of [get_full_name $pin]]
     if {$previous ne "" && $side ne [lindex $previous 1]} {
       set inner [expr {$side ne "top" ? $pin : [lindex $previous 0]}]
-      return [get_full_name [get_nets -of_objects $inner]]
+      set net [get_nets -of_objects $inner]
+      foreach candidate [get_pins -of_objects $net] {
+        if {[get_property $candidate is_hierarchical]} {
+          return [get_full_name $candidate]
+        }
+      }
+      return [get_full_name $net]
     }
     set previous [list $pin $side]
   }

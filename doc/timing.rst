@@ -59,6 +59,21 @@ flow gives its paths the shift period by a multicycle of 10. The partitions'
 flow files set no driving cell, because the same file writes their timing
 views and write_timing_model would count the clock driver into every arc.
 
+In the functional mode the top's scan_in bits have a false path. Every
+scan_in bit reaches only the SI pin of its chain's first flop, through
+buffers, and every scan flop takes SI only while SE is high. SE is driven
+from scan_en through buffers alone, and the functional mode holds scan_en at
+0 by case analysis, so no value on a scan_in bit can reach a register's state
+in this mode. The shift mode times the same paths at its 10 ns period. Before
+the exception, flat timing at SS read -32.0 ps from scan_in[0] into
+u_tile0's first chain register after the 400 ps port budget, a path that can
+never launch a functional value. make scan-ports checks the three facts on
+the routed netlists of every level (flow/scan_ports.tcl): the fan-out of
+each scan_in bit, the drivers of every SE pin, and each SDFH master's next
+state with SE low. It fails on a data pin moved onto a chain input and on an
+SE pin cut off (make scan-ports-faults). The flow's file keeps hold on these
+paths and gives up only setup, since shift runs at 10 ns.
+
 Synthesis maps to RVT cells at SS for delay at the 1.0 ns period. Placement
 repair may swap cells to LVT. The flow does not load SLVT, so no cell is SLVT,
 against a limit of 32% of cells.
@@ -425,59 +440,32 @@ Views and flat timing
 
 The top's sign-off reads each partition through its timing view, and flat
 timing (flow/flat_timing.tcl) reads every level's routed netlist and
-parasitics. On the third pass's layouts (RTL 2fa3ae3, flow ccf3041) the two
-disagree at the tile's inputs at SS: flat timing finds -32.0 ps from the top's
-scan_in[0] into u_tile0's first chain register and -20.1 ps from the core
-reset through u_tile0/rst_n to its weight clock gate's enable, where the read
-through the views finds +3.8 and +30.1 ps.
+parasitics. write_timing_model sets the SDC's derates aside and measures every
+input for an ideal edge, so views written by it alone read the tile's inputs
+optimistically: on the routed engine of RTL 2fa3ae3, flat timing at SS found
+-20.1 ps through u_tile0/rst_n where the tile's view gave +30.1 ps
+(runs/closure.rst).
 
-The views are written from the flow SDC, which sets no driving cell and no
-input transition, so write_timing_model gives each input a scalar setup and
-hold constraint for an ideal edge at the pin. At the top the pins see about
-90 to 110 ps of transition, and the first cell inside (a hold buffer) is then
-about 30 ps slower than the view assumes: u_tile0/hold4648 takes 51.3 ps flat
-against 20.5 ps in the tile alone. `make probe-view-slew`
-(flow/probe_view_slew.tcl) writes the tile's slow view again with a 110 ps
-input transition and reads the routed top with it under the functional SDC:
+flow/views.tcl therefore writes each view in two steps. write_timing_model
+gives the arcs and tables, and the same session, with the derates in force,
+measures each input's setup and hold constraint and each output's arc again
+by write_timing_model's own formula. A setup constraint is the data delay
+from the pin to the register less the clock delay from the clock pin to it,
+plus the setup time, the worst over the pin's endpoints. A hold constraint is
+the reverse. The output arcs move by the derated arrival less the plain one.
+The clock tree paths scale as a register's clock arrival does. The slow and
+typical views are written for a 100 ps edge at every input, and every input
+pin of every view carries max_transition 100 ps, which bounds what the top
+may deliver there. The top's repair and sign-off both read that limit, since
+an SDC cannot name a pin of a macro. The fast view keeps an ideal edge,
+which gives the earliest data inside and so the least hold slack.
 
-.. list-table::
-   :header-rows: 1
-
-   * - path at SS
-     - flat
-     - tile's view as built
-     - tile's view at 110 ps
-   * - scan_in[0] through u_tile0/scan_in[0]
-     - -32.0 ps
-     - +3.8 ps
-     - -27.2 ps
-   * - core reset through u_tile0/rst_n
-     - -20.1 ps
-     - +30.1 ps
-     - -1.8 ps
-
-The input transition moves the read by 31 ps on the scan input and by 32 ps
-on the reset.
-
-A second cause is in write_timing_model itself: it leaves out the SDC's
-derates. The probe writes the tile's slow view with and without them and
-finds the same constraint (-77.4 ps on scan_in[0]) in both. Worked out from
-the tile's own derated paths at SS, the two constraints would be 16.3 ps
-(scan_in[0]: 109.0 ps of data from the pin, 41.3 ps of setup, 211.4 ps of
-clock to the register) and 21.2 ps (rst_n: 365.4 ps of data, 72.9 ps of
-setup, 71.9 ps of clock to the gate) larger than the view's.
-
-Together the two causes give 47 ps on the scan input, where the gap is 36 ps,
-and 53 ps on the reset, where it is 50 ps; the 11 ps by which they overshoot
-on the scan input is not explained, and the probe did not separate the top
-driver's load of the tile's wire from the pin to its first cell. So the top's
-sign-off with these views is optimistic at partition inputs. Hold is
-affected too: a slower edge at the pin only delays the data inside, but the
-missing derates make the views' hold constraints and clock-to-output arcs
-optimistic by a few percent of the partition's clock insertion. Flat timing
-at FF, which reads every netlist with the derates, passes (+4.2 ps, +11.0 ps
-across partitions). The next pass is to write the slow views for the
-transition that the top delivers at the partition pins, to bound that
-transition in the top's flow SDC, to carry the derates into the views'
-constraints (or judge the interfaces by flat timing in the flow), and to keep
-flat timing at SS pending until then.
+make interface-SS and make interface-FF read the routed top through the
+views and flat, pin by pin, for the 20 worst partition pins of each reading
+(flow/interface_views.tcl and flow/flat_timing.tcl). The views now read
+below flat timing at every pin listed, by 2.5 to 28.8 ps on setup at SS and
+by 2.8 to 3.8 ps on hold at FF on the layouts of 2fa3ae3, so the top's
+sign-off is conservative at the partitions' edges. The margin comes from
+the 100 ps edge, which is slower than most pins see, from output arcs taken
+at a lumped load where flat timing sees the routed wire, and from the
+clock's common path, which flat timing credits and a view cannot.

@@ -373,24 +373,6 @@ memory-%: $(FLOW_BUILD)/%/final.odb flow/memory_report.tcl $(FLOW_COMMON)
 
 # memory-tile and memory-bank are not .PHONY, for the pattern rule to apply.
 
-# Probe of the views' input transition (flow/probe_view_slew.tcl): the routed top read with the tile's slow view as
-# built, and with one written again for a 110 ps input transition, under the top's functional SDC as in flat timing.
-# Not a check: it prints slacks and passes on none.
-PROBE_DIR := $(FLOW_BUILD)/probe_view_slew
-probe-view-slew: $(FLOW_BUILD)/top/final.odb $(FLOW_BUILD)/tile/final.odb $(FLOW_VIEWS)/dce_tile_slow.lib
-	@rm -rf $(PROBE_DIR) && mkdir -p $(PROBE_DIR)/views
-	cp $(FLOW_VIEWS)/dce_tile.lef $(FLOW_VIEWS)/dce_bank.lef $(FLOW_VIEWS)/dce_bank_slow.lib $(PROBE_DIR)/views/
-	$(call flow_env,tile) VIEW_DIR=$(PROBE_DIR)/views PROBE_STEP=view PROBE_SLEW=110 $(OPENROAD) -no_init -no_splash \
-	  -exit -threads $(FLOW_THREADS) -log $(PROBE_DIR)/view.log flow/probe_view_slew.tcl > /dev/null
-	@grep "^probe" $(PROBE_DIR)/view.log
-	$(call flow_env,top) FLOW_SDC=constraints/hadar_dce_func.sdc PROBE_STEP=top PROBE_NAME="views as built" \
-	  $(OPENROAD) -no_init -no_splash -exit -threads $(FLOW_THREADS) -log $(PROBE_DIR)/top_built.log flow/probe_view_slew.tcl > /dev/null
-	$(call flow_env,top) FLOW_SDC=constraints/hadar_dce_func.sdc VIEW_DIR=$(PROBE_DIR)/views \
-	  PROBE_STEP=top PROBE_NAME="tile view at 110 ps" $(OPENROAD) \
-	  -no_init -no_splash -exit -threads $(FLOW_THREADS) -log $(PROBE_DIR)/top_slew.log flow/probe_view_slew.tcl > /dev/null
-	@grep -h "^probe" $(PROBE_DIR)/top_built.log $(PROBE_DIR)/top_slew.log
-.PHONY: probe-view-slew
-
 # The routed engine drawn by flow/picture_engine.py from the top's GDS, each partition's own GDS in its place, the
 # macros from their LEF outlines. It draws the layouts as they stand and builds none of them; runs/hadar_dce_engine.png
 # is a copy of its picture.

@@ -377,3 +377,39 @@ effect and the previous layer's last result beat. The
 sustained workload (16 x 16 x 8 voxels, dilation 2, 4 output channels, one
 layer with both halves) must reach 115 MACs a cycle, counted from the first
 activation beat to the last result beat.
+
+ECO revision
+------------
+
+In the ECO revision a fill write that has waited four cycles for a bank that
+reads want takes that bank in the next cycle. The specification gives the
+rule (doc/spec.rst, ECO revision). This section lists what changes at the
+ports, and everything else in this manual holds as written.
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - outcome in the ECO revision
+   * - a fill write and a read on one bank
+     - The read goes first while the write has waited fewer than four
+       cycles. After four, the write goes first and the read waits a cycle.
+       Results and their order are unchanged.
+   * - a slab streamed into one half while a layer reads the other
+     - Each beat's write waits at most four cycles for its bank, so
+       act_tready falls for shorter spells than in the base revision. The
+       running layer's results and their order are unchanged.
+   * - rst_core_n during a fill
+     - As in the base revision. A write that was waiting is dropped with the
+       rest of its slab.
+
+A layer during which no slab streams runs exactly as in the base revision, so
+the layer timing above and the sustained workload hold unchanged. While a
+slab streams into the other half, every write that takes a bank from a read
+delays the layer by up to a cycle, and reads that then meet can delay it
+further. Such a layer can take longer than 27·S·R cycles of steps and end
+later than the layer timing bound, and the beats of a round's last tap can
+leave with gaps while res_tready stays high. No bound on the added cycles is
+given.
+
+The read wait bound of the ECO revision is given in doc/model_check.rst.

@@ -662,3 +662,162 @@ and its rtl check passes once the registers that synthesis folds to
 constants are listed under [[retimed]] in signoff/hadar_dce.toml. A later
 change to rtl/ names the report line, review finding or failing test that
 calls for it in its commit message and in doc/design_review.rst.
+
+ECO revision
+------------
+
+The ECO revision changes the arbitration of the fill write and nothing else.
+Its RTL is the frozen RTL with eco/rtl.patch applied, which changes
+dce_bank_arbiter alone. Every rule above holds in the ECO revision unless this
+section states otherwise.
+
+Fill write age
+~~~~~~~~~~~~~~
+
+In the base revision a fill write is granted only in a cycle in which no read
+wants its bank, so at dilation 2 and 4 a write into a bank that a generator
+sweeps can wait for the rest of that job. In the ECO revision the write at the
+head of the fill writer carries an age, which counts the cycles in which the
+write was presented and refused. A write is refused only while a read wants
+its bank, so the age is also the number of cycles that the write has waited.
+The age clears when the write is granted.
+
+In a cycle in which a write of age 3 is refused, the arbiter registers a win
+for the write's bank. In the next cycle the write is granted its bank whatever
+the reads want. Every read of that bank is refused in that cycle and is
+presented again, unchanged, in its generator's next cycle without a stall.
+The bank's round-robin pointer does not move in a cycle that the write wins.
+A fill write is therefore refused at most four times, and its fifth
+presentation is granted.
+
+.. list-table:: Registers added in dce_bank_arbiter
+   :header-rows: 1
+
+   * - register
+     - bits
+     - reset
+     - function
+   * - fill_age
+     - 2
+     - 0
+     - refusals of the head write, cleared by its grant
+   * - fill_win
+     - 8
+     - 0
+     - one bit a bank, at most one set: the bank whose write wins in the
+       cycle
+
+Both are ordinary flops on clk_core with a synchronous reset by rst_n, like
+the other registers of the bank, so they can join its scan chains and clock
+leaves like any other flop.
+
+Loop timing
+~~~~~~~~~~~
+
+The win is registered a cycle before it acts, so that each bank's grant sees
+a flop and not the age compare. The registered bit masks the bank's read
+winner and the grants of the generators that read the bank, and enables the
+write. This adds one gate level to each bank's grant and to each generator's
+grant, and none to the compare. The base loop keeps at least 100 ps of setup
+slack at SS at the generator and bank address registers for that gate
+(Global margins).
+
+Requests that meet
+~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - outcome in the ECO revision
+   * - a fill write refused fewer than four times and a read of its bank
+     - As in the base revision, the read wins and the write's age counts up.
+   * - a fill write refused four times
+     - The write wins in the next cycle. Every read of its bank is refused
+       and presented again, and the bank's pointer stays.
+   * - the win cycle with every reader of the bank stalled
+     - The write is granted and no read is refused.
+   * - a fill write in a cycle without a read of its bank
+     - The write is granted and its age clears.
+   * - a generator stall
+     - A stall counts nothing itself. A stalled generator presents no read,
+       so a write that waits only for its bank is granted in that cycle and
+       its age clears.
+   * - rst_n
+     - The age and the win clear together with the fill writer's queue, and
+       the write is lost with the rest of its slab, as in the base revision.
+   * - a job's end, a round change, a layer change
+     - The age and the win belong to the write and carry over. A win
+       registered in a job's last cycle acts in the next cycle, which is the
+       next job's first cycle when the next round was queued with the same
+       layer fields, and the idle cycle before it otherwise.
+   * - two writes to one bank back to back
+     - The second write starts at age 0 when the first is granted and waits
+       up to four refusals of its own, so its win comes five cycles after the
+       first at the earliest.
+   * - a write and a read of the same word
+     - They take effect in grant order. A read granted ahead of the write
+       returns the old word. In a win cycle the write goes first, and the
+       refused read, granted later, returns the new word.
+
+The fill stream never presents two writes to one bank back to back, because
+consecutive beats differ in the parity of x, or of y at a row end. Wins of
+consecutive writes to different banks can follow each other every five
+cycles. The top never fills a half that the running layer reads, so a read
+and a write of the same word do not meet in the engine.
+
+At dilation 1 only a generator on class 0 reads at the last step of its job
+(bank 7), and only one on class 7 at the first step (bank 0). At dilation 2
+and 4 neither step reads. A write refused in the last cycle of a round is
+therefore granted in the next cycle with or without its win, and the carry of
+the age over a job's end cannot be seen at the bank's ports.
+
+The read wait bound of the ECO revision is given in doc/model_check.rst.
+
+Effect on a running layer
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each win over a read costs the generators that read the bank one step and puts
+them out of step with the others. At dilation 1 their reads can then also
+meet reads of other generators. A round during which a slab streams into the
+other half can therefore take longer than 27·S cycles, and its last-tap
+results reach result collection unevenly. The FIFO and stall bit of each tile
+keep this from hanging the layer (Stalls). No bound on the added cycles is
+given.
+
+The sustained workload streams its slab before its layer, so the rule never
+acts there and the workload's figure is that of the base revision.
+
+Fill writer timing
+~~~~~~~~~~~~~~~~~~
+
+The bank bench of the ECO revision predicts the grant of every fill write, so
+the fill writer's timing is given here. It is the same in both revisions.
+Cycles are counted at the bank's ports and in the arbitration loop, as in the
+latency table.
+
+.. list-table::
+   :header-rows: 1
+
+   * - event
+     - cycle
+   * - fill_start at the port
+     - s
+   * - the slab's walk loaded
+     - L, the later of s + 2 and the cycle after the previous slab's last
+       address was formed
+   * - the slab's first address formed
+     - L + 13
+   * - each later address of the slab
+     - one a cycle, while at most three formed addresses wait for their
+       grants
+   * - a beat at the port
+     - b
+   * - its write presented
+     - from the later of b + 2 and two cycles after its address was formed,
+       once the write before it has been granted
+   * - fill_ready
+     - high in cycle t + 1 when at most three beats remain queued after the
+       arrivals and the grant of cycle t, low after a reset cycle
+   * - fill_done
+     - the cycle after the grant of the slab's last write

@@ -75,3 +75,15 @@ ir-share:
 ir-share-negative:
 	@python3 tests/ir/ir_share.py build/no_such_results > /dev/null 2>&1 && { echo "ir share passed missing results"; exit 1; } || \
 	  echo "ir share fails on missing results, as it must"
+
+# Functional ECO. The frozen rtl/ is copied under build/eco and patched there; a patch that does not apply exactly,
+# without fuzz, stops the target.
+ECO_BUILD := build/eco
+ECO_PATCHES ?= eco
+eco_patch = rm -rf $(ECO_BUILD)/$(1) && mkdir -p $(ECO_BUILD) && cp -r $(1) $(ECO_BUILD)/$(1) && \
+  patch -p1 -d $(ECO_BUILD) --fuzz=0 --batch --forward --no-backup-if-mismatch --reject-file=- < $(ECO_PATCHES)/$(1).patch
+
+.PHONY: eco-rtl
+
+eco-rtl:
+	$(call eco_patch,rtl)

@@ -503,6 +503,131 @@ def test_overlapped_fill(dilation):
         assert eco.fill_grants[-1][0] < base.fill_grants[-1][0]
 
 
+# ECO revision: fill write age
+
+def bank_zero_job(steps):
+    return tuple((0, step % 128) for step in range(steps))
+
+
+def idle_job(steps):
+    return tuple([None] * steps)
+
+
+def test_eco_write_refused_four_times_wins_the_next_cycle():
+    rounds = [(bank_zero_job(40), idle_job(40), idle_job(40), idle_job(40))]
+    trace = model.arbitrate(rounds, fill=[(10, 0, 200)], eco=True)
+    for cycle in range(10, 14):
+        record = trace.record_at(cycle)
+        assert record.requests[model.FILL] == 0
+        assert record.grant_of(0) == 0
+        assert record.fill_win == 0
+    record = trace.record_at(14)
+    assert record.fill_win == 0b00000001
+    assert record.grant_of(0) == model.FILL
+    assert record.issued[0] is False
+    assert trace.fill_grants == [(14, 0, 200, 4)]
+    assert trace.record_at(15).steps[0] == 14
+    assert trace.round_dones == [40]
+
+
+def test_eco_off_keeps_the_base_behaviour():
+    rounds = [(bank_zero_job(40), idle_job(40), idle_job(40), idle_job(40))]
+    base = model.arbitrate(rounds, fill=[(10, 0, 200)])
+    off = model.arbitrate(rounds, fill=[(10, 0, 200)], eco=False)
+    assert off.records == base.records
+    assert off.fill_grants == [(40, 0, 200, 30)]
+    assert all(record.fill_win == 0 for record in off.records)
+    assert off.round_dones == [39]
+
+
+@pytest.mark.parametrize("dilation", [1, 2, 4])
+def test_eco_changes_nothing_without_fill_writes(dilation):
+    desc = Descriptor(8, 8, 4, dilation=dilation, outputs=4, act_half=0)
+    stall = lambda cycle, generator: (cycle * 7 + generator * 3) % 11 < 3
+    base = model.run_layer(desc, stall=stall, eco=False)
+    eco = model.run_layer(desc, stall=stall, eco=True)
+    assert eco.records == base.records
+
+
+def test_eco_win_refuses_every_read_of_its_bank_and_holds_the_pointer():
+    # Two generators in step never read one bank under the schedule, so the invariant checks are left out here.
+    rounds = [(bank_zero_job(40), bank_zero_job(40), idle_job(40), idle_job(40))]
+    trace = model.arbitrate(rounds, fill=[(10, 0, 200)], eco=True, check=False)
+    assert trace.record_at(13).grant_of(0) == 1
+    record = trace.record_at(14)
+    assert record.requests[:2] == (0, 0)
+    assert record.grant_of(0) == model.FILL
+    assert record.issued[:2] == (False, False)
+    # the turn stays just past generator 1, so generator 0 wins next
+    assert trace.record_at(15).grant_of(0) == 0
+
+
+def test_eco_back_to_back_writes_to_one_bank_each_wait_four_refusals():
+    rounds = [(bank_zero_job(40), idle_job(40), idle_job(40), idle_job(40))]
+    trace = model.arbitrate(rounds, fill=[(10, 0, 200), (10, 0, 201)], eco=True)
+    assert trace.fill_grants == [(14, 0, 200, 4), (19, 0, 201, 4)]
+    for cycle in range(15, 19):
+        assert trace.record_at(cycle).grant_of(0) == 0
+    assert trace.record_at(19).fill_win == 0b00000001
+
+
+def test_eco_win_with_its_reader_stalled_takes_a_free_bank():
+    rounds = [(bank_zero_job(40), idle_job(40), idle_job(40), idle_job(40))]
+    trace = model.arbitrate(rounds, fill=[(10, 0, 200)], stall={(14, 0)}, eco=True)
+    record = trace.record_at(14)
+    assert record.requests[0] is None
+    assert record.fill_win == 0b00000001
+    assert record.grant_of(0) == model.FILL
+    assert trace.fill_grants == [(14, 0, 200, 4)]
+
+
+def test_eco_stall_of_the_reader_lets_the_write_in_and_clears_its_age():
+    rounds = [(bank_zero_job(40), idle_job(40), idle_job(40), idle_job(40))]
+    trace = model.arbitrate(rounds, fill=[(10, 0, 200), (10, 0, 201)], stall={(12, 0)}, eco=True)
+    assert trace.fill_grants[0] == (12, 0, 200, 2)
+    assert trace.fill_grants[1] == (17, 0, 201, 4)
+
+
+def test_eco_age_carries_over_a_round_boundary():
+    # the write is refused in the last two cycles of round 0 and the first two of round 1
+    rounds = [
+        (bank_zero_job(20), idle_job(20), idle_job(20), idle_job(20)),
+        (bank_zero_job(20), idle_job(20), idle_job(20), idle_job(20)),
+    ]
+    trace = model.arbitrate(rounds, fill=[(18, 0, 200)], eco=True)
+    assert trace.round_dones[0] == 19
+    assert trace.round_starts[1] == 20
+    record = trace.record_at(22)
+    assert record.round_index == 1
+    assert record.grant_of(0) == model.FILL
+    assert record.steps[0] == 2
+    assert trace.fill_grants == [(22, 0, 200, 4)]
+
+
+def test_eco_win_registered_at_a_round_end_acts_in_the_next_round():
+    rounds = [
+        (bank_zero_job(20), idle_job(20), idle_job(20), idle_job(20)),
+        (bank_zero_job(20), idle_job(20), idle_job(20), idle_job(20)),
+    ]
+    trace = model.arbitrate(rounds, fill=[(16, 0, 200)], eco=True)
+    assert trace.round_dones[0] == 19
+    record = trace.record_at(20)
+    assert record.round_index == 1 and record.steps[0] == 0
+    assert record.fill_win == 0b00000001
+    assert record.grant_of(0) == model.FILL
+    assert record.issued[0] is False
+
+
+def test_eco_write_goes_ahead_of_a_read_of_its_word():
+    rounds = [(bank_zero_job(40), idle_job(40), idle_job(40), idle_job(40))]
+    trace = model.arbitrate(rounds, fill=[(10, 0, 14)], eco=True)
+    assert trace.fill_grants == [(14, 0, 14, 4)]
+    # step 14 reads word 14: refused in the win cycle, it is granted in the next one, after the write
+    assert trace.record_at(14).steps[0] == 14
+    assert trace.record_at(15).steps[0] == 14
+    assert trace.record_at(15).grant_of(0) == 0
+
+
 def test_tile_input_latency():
     desc = Descriptor(4, 4, 4, dilation=1, outputs=2, act_half=0)
     walks = model.layer_walks(desc)

@@ -76,14 +76,23 @@ ir-share-negative:
 	@python3 tests/ir/ir_share.py build/no_such_results > /dev/null 2>&1 && { echo "ir share passed missing results"; exit 1; } || \
 	  echo "ir share fails on missing results, as it must"
 
-# Functional ECO. The frozen rtl/ is copied under build/eco and patched there; a patch that does not apply exactly,
-# without fuzz, stops the target.
+# Functional ECO. The frozen rtl/ and tb/ are copied under build/eco and patched there; a patch that does not apply
+# exactly, without fuzz, stops the target.
 ECO_BUILD := build/eco
 ECO_PATCHES ?= eco
 eco_patch = rm -rf $(ECO_BUILD)/$(1) && mkdir -p $(ECO_BUILD) && cp -r $(1) $(ECO_BUILD)/$(1) && \
   patch -p1 -d $(ECO_BUILD) --fuzz=0 --batch --forward --no-backup-if-mismatch --reject-file=- < $(ECO_PATCHES)/$(1).patch
 
-.PHONY: eco-rtl
+.PHONY: eco-rtl eco-tb eco-function
 
 eco-rtl:
 	$(call eco_patch,rtl)
+
+eco-tb:
+	$(call eco_patch,tb)
+
+# the bank's bench, coverage and mutants on the patched copies
+eco-function: eco-rtl eco-tb
+	nice -n 19 signoff run signoff/dce_bank_eco.toml --only lock,design,bench,coverage,mutants -j 4 --out build/eco-function
+	nice -n 19 signoff run signoff/dce_bank_eco_runs.toml --only lock,design,bench -j 4 --out build/eco-function-runs
+

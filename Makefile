@@ -96,3 +96,19 @@ eco-function: eco-rtl eco-tb
 	nice -n 19 signoff run signoff/dce_bank_eco.toml --only lock,design,bench,coverage,mutants -j 4 --out build/eco-function
 	nice -n 19 signoff run signoff/dce_bank_eco_runs.toml --only lock,design,bench -j 4 --out build/eco-function-runs
 
+# The frozen bank and the patched one through the flow's synthesis, whole and as the arbiter alone, and the cells
+# that the ECO adds against its requirement of under 60 gates; both comparisons are printed before either fails.
+eco_synth = mkdir -p $(ECO_BUILD)/$(1) && DESIGN=$(2) OUT=$(ECO_BUILD)/$(1) PERIOD_PS=1000 LIB_DIR=$(FLOW_LIB) \
+  BLACKBOX="" RTL="$(3)" nice -n 19 $(YOSYS) -q -l $(ECO_BUILD)/$(1)/synth.log -c flow/synth.tcl
+eco_rtl = $(patsubst rtl/%,$(ECO_BUILD)/rtl/%,$(1))
+
+.PHONY: eco-synth
+
+eco-synth: eco-rtl $(FLOW_LIBS)
+	$(call eco_synth,synth_base,dce_bank,$(bank_RTL))
+	$(call eco_synth,synth,dce_bank,$(call eco_rtl,$(bank_RTL)))
+	$(call eco_synth,arbiter_base,dce_bank_arbiter,rtl/dce_pkg.sv rtl/dce_bank_arbiter.sv)
+	$(call eco_synth,arbiter,dce_bank_arbiter,$(call eco_rtl,rtl/dce_pkg.sv rtl/dce_bank_arbiter.sv))
+	@status=0; for level in arbiter synth; do echo "$$level:"; \
+	  python3 eco/cell_diff.py $(ECO_BUILD)/$${level}_base/synth_stat.txt $(ECO_BUILD)/$$level/synth_stat.txt 60 || status=1; \
+	done; exit $$status

@@ -113,7 +113,7 @@ $(FLOW_BUILD)/$(1)/8_place.odb.sig: $(FLOW_BUILD)/$(1)/7_repair.odb flow/detail_
     constraints/$$($(1)_DESIGN)_flow.sdc
 
 $(FLOW_BUILD)/$(1)/6_stitch.odb.sig: flow/spares.tcl
-$(FLOW_BUILD)/$(1)/6_stitch.odb.sig: flow/reset_copies.tcl
+$(FLOW_BUILD)/$(1)/6_stitch.odb.sig: flow/top_places.tcl
 
 $(FLOW_BUILD)/$(1)/9_cts.odb: $(FLOW_BUILD)/$(1)/9_cts.odb.sig
 	$$(call flow_run,$(1),9_cts,clock_tree)

@@ -24,7 +24,7 @@ foreach inst [[block] getInsts] {
       set slack [get_property $pin $property]
       lappend values [expr {[string is double -strict $slack] && abs($slack) < 1e6 ? [format %.1f $slack] : "-"}]
     }
-    puts $stream "[get_full_name $pin] [get_property $pin direction] {*}$values"
+    puts $stream [join [list [get_full_name $pin] [get_property $pin direction] {*}$values]]
     incr count
   }
 }

@@ -53,8 +53,10 @@ foreach file [glob $lib_dir/asap7sc7p5t_SEQ_*VT_${corner}_nldm_220123.lib] {
   set stream [open $file]
   set text [read $stream]
   close $stream
-  foreach {-> name state} [regexp -all -inline {cell \((SDFH\w+)\).*?next_state : "([^"]+)"} $text] {
-    dict set next_states $name $state
+  foreach chunk [lrange [split [string map [list "cell (" \x01] $text] \x01] 1 end] {
+    if {[regexp {^(SDFH\w+)\)} $chunk -> name] && [regexp {next_state : "([^"]+)"} $chunk -> state]} {
+      dict set next_states $name $state
+    }
   }
 }
 foreach master $masters {
@@ -115,7 +117,8 @@ foreach port [get_ports scan_in*] {
 
 # scan enables
 set enabled {}
-foreach path [find_timing_paths -from [get_ports scan_en] -path_delay min -group_path_count 100000 \
+# max paths, since the flow's constraints leave out hold between the clocks, where scan_en meets clk_cfg's registers
+foreach path [find_timing_paths -from [get_ports scan_en] -path_delay max -group_path_count 100000 \
     -endpoint_path_count 1 -unique_paths_to_endpoint] {
   set end [get_property $path endpoint]
   set inverters 0

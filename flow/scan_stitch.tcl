@@ -5,7 +5,7 @@ if {$level eq "bank"} {
   source flow/spares.tcl
 }
 if {$level eq "top"} {
-  source flow/reset_copies.tcl
+  source flow/top_places.tcl
 }
 
 proc port_net {name} {

@@ -33,3 +33,40 @@ foreach {register partition} {core_rst_bank_n u_bank core_rst_tile0_n u_tile0 co
   $copy setPlacementStatus PLACED
   puts [format "reset copy %s beside %s/rst_n on its %s edge at (%.2f, %.2f)" $register $partition $side $x $y]
 }
+
+# synchronizers' first stages beside their second stages
+# The placer drew the status synchronizer's first stages toward their core-side sources, up to 190 um from the
+# register port, and clk_cfg's tree then reached 574 ps at its free registers against 178 ps behind the shadow gates.
+set moved 0
+foreach inst [[block] getInsts] {
+  set name [string map {\\ {}} [$inst getName]]
+  if {![string match SDFH* [[$inst getMaster] getName]] || ![regexp $synchronizer_first_stage $name]} {
+    continue
+  }
+  set second ""
+  set net [[$inst findITerm QN] getNet]
+  for {set depth 0} {$depth < 3 && $second eq "" && $net ne "NULL"} {incr depth} {
+    set next "NULL"
+    foreach term [$net getITerms] {
+      if {![$term isInputSignal]} {
+        continue
+      }
+      set load [$term getInst]
+      set master [[$load getMaster] getName]
+      if {[string match SDFH* $master] && [[$term getMTerm] getName] eq "D"} {
+        set second $load
+      } elseif {[regexp {^(INV|BUF)} $master]} {
+        set next [[$load findITerm Y] getNet]
+      }
+    }
+    set net $next
+  }
+  if {$second eq ""} {
+    error "top places: no second stage behind $name"
+  }
+  lassign [$second getLocation] x y
+  $inst setLocation [expr {$x + [[$second getMaster] getWidth]}] $y
+  $inst setPlacementStatus PLACED
+  incr moved
+}
+puts "top places: $moved synchronizer first stages beside their second stages"

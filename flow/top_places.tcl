@@ -44,29 +44,38 @@ foreach inst [[block] getInsts] {
     continue
   }
   set second ""
-  set net [[$inst findITerm QN] getNet]
-  for {set depth 0} {$depth < 3 && $second eq "" && $net ne "NULL"} {incr depth} {
-    set next "NULL"
-    foreach term [$net getITerms] {
-      if {![$term isInputSignal]} {
-        continue
-      }
-      set load [$term getInst]
-      set master [[$load getMaster] getName]
-      if {[string match SDFH* $master] && [[$term getMTerm] getName] eq "D"} {
-        set second $load
-      } elseif {[regexp {^(INV|BUF)} $master]} {
-        set next [[$load findITerm Y] getNet]
+  set between {}
+  set nets [list [[$inst findITerm QN] getNet]]
+  for {set depth 0} {$depth < 8 && $second eq "" && [llength $nets]} {incr depth} {
+    set next {}
+    foreach net $nets {
+      foreach term [$net getITerms] {
+        if {![$term isInputSignal]} {
+          continue
+        }
+        set load [$term getInst]
+        set master [[$load getMaster] getName]
+        if {[string match SDFH* $master] && [[$term getMTerm] getName] eq "D"} {
+          set second $load
+        } elseif {[regexp {^(INV|BUF)} $master]} {
+          lappend between $load
+          lappend next [[$load findITerm Y] getNet]
+        }
       }
     }
-    set net $next
+    set nets $next
   }
   if {$second eq ""} {
     error "top places: no second stage behind $name"
   }
+  # the inverters and buffers between the stages go along
   lassign [$second getLocation] x y
-  $inst setLocation [expr {$x + [[$second getMaster] getWidth]}] $y
-  $inst setPlacementStatus PLACED
+  set x [expr {$x + [[$second getMaster] getWidth]}]
+  foreach cell [concat [list $inst] $between] {
+    $cell setLocation $x $y
+    $cell setPlacementStatus PLACED
+    set x [expr {$x + [[$cell getMaster] getWidth]}]
+  }
   incr moved
 }
 puts "top places: $moved synchronizer first stages beside their second stages"

@@ -34,6 +34,19 @@ foreach {register partition} {core_rst_bank_n u_bank core_rst_tile0_n u_tile0 co
   puts [format "reset copy %s beside %s/rst_n on its %s edge at (%.2f, %.2f)" $register $partition $side $x $y]
 }
 
+# the top's own copy beside the synchronizer
+# Its clock leads the others by 100 ps, which only a tap near the clock root can give: drawn to the north channel, the
+# copy's tap set the latest target of the balance, and every tap was delayed 120 ps.
+set copy [[block] findInst {core_rst_top_n$_DFF_P_}]
+set source [[block] findInst {core_rst_n$_DFF_P_}]
+if {$copy eq "NULL" || $source eq "NULL"} {
+  error "top places: no core reset copy or synchronizer"
+}
+lassign [$source getLocation] x y
+$copy setLocation [expr {$x + [[$source getMaster] getWidth]}] $y
+$copy setPlacementStatus PLACED
+puts "top places: core_rst_top_n beside the synchronizer at ([microns $x], [microns $y])"
+
 # synchronizers' first stages beside their second stages
 # The placer drew the status synchronizer's first stages toward their core-side sources, up to 190 um from the
 # register port, and clk_cfg's tree then reached 574 ps at its free registers against 178 ps behind the shadow gates.

@@ -19,9 +19,10 @@ read_spef $build/final.spef
 report_worst_slack -max
 report_worst_slack -min
 
-# Every input pin carries a max_transition of 150 ps, the edge that the slow and typical views are written for. The
-# fast view keeps an ideal edge, the earliest data, since it serves hold. A bound of 100 ps cost the top 1,023 more
-# buffers in global placement, and its global route then overflowed.
+# The slow and typical views are written for a 150 ps edge at every input, which make interface-SS holds the routed
+# top to. The fast view keeps an ideal edge, the earliest data, since it serves hold. The bound is not written into
+# the views as a pin limit: global placement reads it against its early estimates, which cost the top 1,023 more
+# buffers and a global route that overflowed.
 set bound 150
 set edge [dict get [list slow $bound typical $bound fast 0] $role]
 set inputs [all_inputs -no_clocks]
@@ -103,10 +104,6 @@ foreach line $lines {
   if {[regexp {^\s*pin\("([^"]+)"\)} $line -> pin]} {
     set type ""
     lappend out $line
-    if {[dict exists $constraints $pin]} {
-      regexp {^(\s*)} $line -> indent
-      lappend out "$indent  max_transition : $bound;"
-    }
     continue
   }
   regexp {timing_type : (\w+);} $line -> type
@@ -146,4 +143,4 @@ set stream [open $::env(VIEW_DIR)/${design}_$role.lib w]
 puts -nonewline $stream [join $out \n]
 close $stream
 file delete $model
-puts "views: $patched values derated, inputs at $edge ps, max_transition $bound ps on [dict size $constraints] inputs"
+puts "views: $patched values derated, [dict size $constraints] inputs at $edge ps"

@@ -286,7 +286,7 @@ INTERFACE_OUT := $(FLOW_BUILD)/interface
 interface-%: $(FLAT_INPUTS) $(FLOW_BUILD)/top/final.odb flow/interface_views.tcl flow/flat_timing.tcl flow/flat_load.tcl \
     constraints/hadar_dce_func.sdc $(FLOW_LIBS)
 	@mkdir -p $(INTERFACE_OUT)/$*
-	$(call flow_env,top) FLOW_SDC=constraints/hadar_dce_func.sdc INTERFACE_CORNER=$* \
+	$(call flow_env,top) FLOW_SDC=constraints/hadar_dce_func.sdc INTERFACE_CORNER=$* INTERFACE_EDGE=150 \
 	  INTERFACE_OUT=$(INTERFACE_OUT)/$*/views.txt $(OPENROAD) -no_init -no_splash -exit -threads $(FLOW_THREADS) \
 	  -log $(INTERFACE_OUT)/$*/views.log flow/interface_views.tcl > /dev/null
 	-FLAT_CORNER=$* FLAT_OUT=$(INTERFACE_OUT)/$* FLAT_BUILD=$(FLOW_BUILD) FLAT_SDC=constraints/hadar_dce_func.sdc \

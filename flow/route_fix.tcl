@@ -49,7 +49,10 @@ foreach net [[block] getNets] {
   dict set pins_before [$net getName] [lsort $terms]
 }
 
-# Margins are small: the wires that stay keep their extracted delays, and the new ones are short.
+# Margins are small: the wires that stay keep their extracted delays, and the new ones are short. The partitions'
+# views are written for a 150 ps edge at their inputs, so no net of the top may deliver a slower one; an SDC cannot
+# name a macro's pin, so the bound covers the whole top here, after routing, where it costs only the nets over it.
+set_max_transition 150 [current_design]
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 3 -repair_tns 100
 if {[catch {repair_timing -hold -hold_margin 4 -setup_margin 0} message]} {

@@ -10,28 +10,55 @@ include model/model.mk
 include tests/four_state/four_state.mk
 include tests/scan/scan.mk
 
-.PHONY: ci model-test function early floorplan-check signoff signoff-levels signoff-own
+.PHONY: ci ci-parts ci-partitions ci-layout model-test function early floorplan-check signoff signoff-levels signoff-own
 
-# the checks that every landing must pass
-ci: model-test function bank-flowcheck early floorplan-check
-	@echo "ci: 5 passed, 0 failed"
+# The checks that every landing must pass, in three lanes side by side: the top's function run (4 threads), the model
+# tests and the partitions' function runs (2), and the bank's flow to placement with the checks on it (4). The lanes
+# keep CI at 10 threads, and the counts are pinned because the placer gives the same result only at the same count.
+# .WAIT needs GNU make 4.4.
+CI_JOBS := 5
+CI_FLOW_THREADS := 4
+CI_PARTS := model-test $(addprefix function-,$(LEVELS)) bank-flowcheck $(addprefix early-,$(LEVELS)) floorplan-check
+
+ci:
+	@$(MAKE) --no-print-directory -j $(CI_JOBS) --output-sync=target --keep-going FLOW_THREADS=$(CI_FLOW_THREADS) ci-parts
+	@echo "ci: $(words $(CI_PARTS)) passed, 0 failed"
+
+ci-parts: function-hadar_dce ci-partitions ci-layout
+ci-partitions: model-test .WAIT function-dce_tile .WAIT function-dce_bank
+ci-layout: tile-synth bank-synth top-synth .WAIT bank-flowcheck .WAIT early-dce_bank .WAIT early-dce_tile .WAIT \
+  early-hadar_dce .WAIT floorplan-check
 
 model-test:
 	@mkdir -p build/refmodel
 	python3 -m pytest -q -p no:cacheprovider model/test_dce_model.py
 
 # bench and mutants on the RTL: the tile where it stands in the top's bench, the bank on a bench of its own
-function:
-	for level in $(LEVELS); do \
-	  signoff run signoff/$$level.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) \
-	    --out $(CI_OUT)/$$level-function || exit 1; \
-	done
+FUNCTION_CORES_dce_tile := 2
+FUNCTION_CORES_dce_bank := 2
+FUNCTION_CORES_hadar_dce := 4
+
+function: $(addprefix function-,$(LEVELS))
+
+$(addprefix function-,$(LEVELS)): function-%:
+	signoff run signoff/$*.toml --only lock,design,bench,coverage,mutants -j $(FUNCTION_CORES_$*) \
+	  --out $(CI_OUT)/$*-function
 
 # constraints on the placed bank and the synthesized tile and top
-early: build/bank/8_place.odb build/tile/1_synth.v build/top/1_synth.v
-	signoff run signoff/dce_bank.toml --early build/bank/8_place.odb -j $(SIGNOFF_CORES) --out $(CI_OUT)/dce_bank-early
-	signoff run signoff/dce_tile.toml --early build/tile/1_synth.v -j $(SIGNOFF_CORES) --out $(CI_OUT)/dce_tile-early
-	signoff run signoff/hadar_dce.toml --early build/top/1_synth.v -j $(SIGNOFF_CORES) --out $(CI_OUT)/hadar_dce-early
+EARLY_CORES := 4
+
+early: $(addprefix early-,$(LEVELS))
+
+early-dce_bank: build/bank/8_place.odb
+	signoff run signoff/dce_bank.toml --early $< -j $(EARLY_CORES) --out $(CI_OUT)/dce_bank-early
+
+early-dce_tile: build/tile/1_synth.v
+	signoff run signoff/dce_tile.toml --early $< -j $(EARLY_CORES) --out $(CI_OUT)/dce_tile-early
+
+early-hadar_dce: build/top/1_synth.v
+	signoff run signoff/hadar_dce.toml --early $< -j $(EARLY_CORES) --out $(CI_OUT)/hadar_dce-early
+
+.PHONY: $(addprefix function-,$(LEVELS)) $(addprefix early-,$(LEVELS))
 
 floorplan-check: bank-check
 

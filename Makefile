@@ -10,11 +10,14 @@ include model/model.mk
 include tests/four_state/four_state.mk
 include tests/scan/scan.mk
 
-.PHONY: ci ci-parts ci-partitions ci-layout model-test function early floorplan-check signoff signoff-levels signoff-own
+.PHONY: ci ci-parts ci-top ci-partitions ci-layout model-test function early floorplan-check signoff signoff-levels signoff-own
 
-# The checks that every landing must pass, in three lanes side by side: the top's function run (4 threads), the model
-# tests and the partitions' function runs (2), and the bank's flow to placement with the checks on it (4). The lanes
-# keep CI at 10 threads, and the counts are pinned because the placer gives the same result only at the same count.
+# The checks that every landing must pass, in three lanes side by side:
+#   the top's function run, then its and the tile's early checks (4 threads)
+#   the model tests, the partitions' function runs and the bank's flow check (2)
+#   the three syntheses, the bank's flow to placement, its early and floorplan checks (4)
+# The lanes keep CI at 10 threads. The counts are pinned because the placer gives the same result only at the same
+# count. The flow check sets openroad to FLOW_THREADS, but its timing reads keep to about one core.
 # .WAIT needs GNU make 4.4.
 CI_JOBS := 5
 CI_FLOW_THREADS := 4
@@ -24,10 +27,10 @@ ci:
 	@$(MAKE) --no-print-directory -j $(CI_JOBS) --output-sync=target --keep-going FLOW_THREADS=$(CI_FLOW_THREADS) ci-parts
 	@echo "ci: $(words $(CI_PARTS)) passed, 0 failed"
 
-ci-parts: function-hadar_dce ci-partitions ci-layout
-ci-partitions: model-test .WAIT function-dce_tile .WAIT function-dce_bank
-ci-layout: tile-synth bank-synth top-synth .WAIT bank-flowcheck .WAIT early-dce_bank .WAIT early-dce_tile .WAIT \
-  early-hadar_dce .WAIT floorplan-check
+ci-parts: ci-top ci-partitions ci-layout
+ci-top: function-hadar_dce .WAIT early-hadar_dce .WAIT early-dce_tile
+ci-partitions: model-test .WAIT function-dce_tile .WAIT function-dce_bank .WAIT bank-flowcheck
+ci-layout: tile-synth bank-synth top-synth .WAIT early-dce_bank .WAIT floorplan-check
 
 model-test:
 	@mkdir -p build/refmodel

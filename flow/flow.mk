@@ -357,6 +357,12 @@ $(FLOW_BUILD)/top/10_hold.odb.sig: $(FLOW_VIEWS)/dce_tile_fast.lib $(FLOW_VIEWS)
 $(FLOW_BUILD)/top/13_eco.odb.sig: $(FLOW_VIEWS)/dce_tile_fast.lib $(FLOW_VIEWS)/dce_bank_fast.lib flow/hold_patch.tcl
 
 # the top's ECO on its routed block, which routes only the nets that it changes
+# The top's stages read the partitions' timing views, which the floorplan's database does not record, so each stage
+# runs again when a view's content changes.
+TOP_VIEW_LIBS := $(foreach p,dce_tile dce_bank,$(foreach c,slow typical fast,$(FLOW_VIEWS)/$(p)_$(c).lib))
+$(foreach stage,5_global_place 6_stitch 7_repair 8_place 9_cts 10_hold 11_grt 12_route 13_eco 14_fix final,\
+  $(eval $(FLOW_BUILD)/top/$(stage).odb.sig: $(TOP_VIEW_LIBS)))
+
 $(FLOW_BUILD)/top/14_fix.odb: $(FLOW_BUILD)/top/14_fix.odb.sig
 	$(call flow_run,top,14_fix,route_fix)
 $(FLOW_BUILD)/top/14_fix.odb.sig: $(FLOW_BUILD)/top/13_eco.odb flow/route_fix.tcl flow/hold_patch.tcl $(FLOW_COMMON) \

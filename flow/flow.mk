@@ -403,3 +403,12 @@ picture-engine: flow/picture_engine.py
 	  --partition $(bank_DESIGN)=$(PICTURE_BANK_GDS) $(addprefix --macro-lef ,$(FLOW_MACRO_LEFS)) \
 	  --png $(PICTURE_ENGINE_PNG)
 .PHONY: picture-engine
+
+# Placed instances of a routed level by kind, against its synthesized netlist. CELLS_BUILD names the build folder
+# that holds the level, so that a finished build elsewhere can be read as it stands.
+CELLS_BUILD ?= $(FLOW_BUILD)
+cells-%: $(CELLS_BUILD)/%/final.odb $(CELLS_BUILD)/%/1_synth.v flow/cell_breakdown.tcl
+	@mkdir -p $(FLOW_BUILD)/cells
+	CELLS_DB=$(CELLS_BUILD)/$*/final.odb CELLS_SYNTH=$(CELLS_BUILD)/$*/1_synth.v $(OPENROAD) -no_init -no_splash -exit \
+	  flow/cell_breakdown.tcl > $(FLOW_BUILD)/cells/$*.log 2>&1 || { tail -5 $(FLOW_BUILD)/cells/$*.log; exit 1; }
+	@grep "^cells" $(FLOW_BUILD)/cells/$*.log

@@ -265,8 +265,8 @@ show "decap" [count decap]
 show "macros and partitions" [count macro]
 show "instances" [llength $instances]
 
-# Sign-off's placed_cells is every standard cell but taps, fill and decap, ties included, and its logic_cells is the
-# synthesized logic that is still placed.
+# Sign-off's placed_cells is every standard cell but taps and fill, ties included, and its logic_cells is the
+# synthesized logic that is still placed. No level holds decap, so decap is left out of both unmatched.
 show "placed_cells (placed logic and ties)" [expr {$logic + [count tie]}]
 show "logic_cells (synthesized, still placed)" [expr {[count flop] + [count gate] + [count logic]}]
 

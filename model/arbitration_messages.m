@@ -5,7 +5,10 @@ const
   TAGS: 4;
   ECO: false;
   CHECK_FILL_WAIT: false;
-  CHECK_READ_WAIT: true;
+  CHECK_READ_WAIT: false;
+  CHECK_READ_LOOP: false;
+  CHECK_FILL_LOOP: false;
+  READ_WAIT_LIMIT: 0;
   FILL_WAIT_LIMIT: 4;
   FILL_WIN_AGE: 4;
   WATCHED_BANK: 0;
@@ -13,11 +16,12 @@ const
 
 type
   generator_t: 0..GENERATORS-1;
+  requester_t: 0..GENERATORS;
   bank_t: 0..BANKS-1;
   word_t: 0..WORDS-1;
   bit_t: 0..1;
   tag_t: 0..TAGS-1;
-  wait_t: 0..GENERATORS+1;
+  wait_t: 0..READ_WAIT_LIMIT+1;
   age_t: 0..FILL_WAIT_LIMIT+1;
   count_t: 0..GENERATORS+1;
 
@@ -25,6 +29,7 @@ type
   turn_t: enum { IDLE, WAITING, DONE };
   answer_t: enum { GRANT, REFUSE };
   access_t: enum { READ, WRITE };
+  mark_t: enum { UNMARKED, MARKED };
 
   read_request_t: record
     word: word_t;
@@ -74,6 +79,27 @@ type
     expect: bit_t;
   end;
 
+  registers_t: record
+    phase: phase_t;
+    generator: array [generator_t] of generator_state_t;
+    fill: fill_state_t;
+    read_inbox: array [bank_t] of array [generator_t] of read_request_t;
+    write_inbox: array [bank_t] of write_request_t;
+    arbitrated: array [bank_t] of boolean;
+    generator_reply: array [generator_t] of reply_t;
+    fill_reply: reply_t;
+    granted: array [bank_t] of operation_t;
+    zero_issue: array [generator_t] of tag_t;
+    pointer: array [bank_t] of generator_t;
+    fill_win: array [bank_t] of boolean;
+    fill_win_next: array [bank_t] of boolean;
+    address: array [bank_t] of operation_t;
+    zero_stage: array [generator_t] of tag_t;
+    read_return: array [generator_t] of tile_word_t;
+    memory: bit_t;
+    reference: bit_t;
+  end;
+
 var
   phase: phase_t;
   generator: array [generator_t] of generator_state_t;
@@ -102,13 +128,10 @@ var
   memory: bit_t;
   reference: bit_t;
 
-function read_wait_limit(): wait_t;
-begin
-  if ECO then
-    return GENERATORS;
-  end;
-  return GENERATORS - 1;
-end;
+  -- loop check, a copy of the state taken after a cycle that refused one requester
+  mark: mark_t;
+  mark_requester: requester_t;
+  mark_registers: registers_t;
 
 function pattern_bit(pattern: 0..(1 << GENERATORS) - 1; g: generator_t): boolean;
 begin
@@ -166,6 +189,86 @@ begin
      & granted[b].access = WRITE & watched(b, granted[b].word))
     | (!isundefined(address[b].access)
        & address[b].access = WRITE & watched(b, address[b].word))
+  end;
+end;
+
+-- The wait counts feed no rule, and neither does the fill age in the base revision, so they are
+-- left out. A state that comes back without them can then repeat forever.
+function registers(): registers_t;
+var
+  copy: registers_t;
+begin
+  copy.phase := phase;
+  copy.generator := generator;
+  for g: generator_t do
+    undefine copy.generator[g].wait;
+  end;
+  copy.fill := fill;
+  if !ECO then
+    undefine copy.fill.age;
+  end;
+  copy.read_inbox := read_inbox;
+  copy.write_inbox := write_inbox;
+  copy.arbitrated := arbitrated;
+  copy.generator_reply := generator_reply;
+  copy.fill_reply := fill_reply;
+  copy.granted := granted;
+  copy.zero_issue := zero_issue;
+  copy.pointer := pointer;
+  copy.fill_win := fill_win;
+  copy.fill_win_next := fill_win_next;
+  copy.address := address;
+  copy.zero_stage := zero_stage;
+  copy.read_return := read_return;
+  copy.memory := memory;
+  copy.reference := reference;
+  return copy;
+end;
+
+function back_at_mark(): boolean;
+var
+  now: registers_t;
+begin
+  now := registers();
+  return now = mark_registers;
+end;
+
+-- At the clock a requester with a request left was refused in the cycle, unless it was stalled.
+function refused(r: requester_t): boolean;
+begin
+  if r = GENERATORS then
+    return !isundefined(fill.bank);
+  end;
+  return !generator[r].stalled & !isundefined(generator[r].bank);
+end;
+
+-- Every loop that refuses a requester passes the end of a cycle in which it was refused, so the
+-- mark is taken only there, and the state is compared only there.
+function may_mark(r: 0..GENERATORS+1): boolean;
+begin
+  if r = GENERATORS + 1 then
+    return true;
+  end;
+  if mark = MARKED | !refused(r) then
+    return false;
+  end;
+  if r = GENERATORS then
+    return CHECK_FILL_LOOP;
+  end;
+  return CHECK_READ_LOOP;
+end;
+
+procedure clear_mark();
+begin
+  mark := UNMARKED;
+  undefine mark_requester;
+  undefine mark_registers;
+end;
+
+procedure note_grant(r: requester_t);
+begin
+  if mark = MARKED & mark_requester = r then
+    clear_mark();
   end;
 end;
 
@@ -326,6 +429,7 @@ begin
   end;
   memory := 0;
   reference := 0;
+  clear_mark();
 end;
 
 -- generators present
@@ -484,11 +588,12 @@ ruleset g: generator_t do
         error "reply from a bank that was not asked";
       end;
       if reply.answer = GRANT then
+        note_grant(g);
         undefine generator[g].bank;
         undefine generator[g].word;
         generator[g].wait := 0;
         generator[g].tag := generator[g].tag + 1;
-      elsif generator[g].wait < GENERATORS + 1 then
+      elsif generator[g].wait < READ_WAIT_LIMIT + 1 then
         generator[g].wait := generator[g].wait + 1;
       end;
       undefine reply;
@@ -508,6 +613,7 @@ begin
     error "reply from a bank that was not written";
   end;
   if fill_reply.answer = GRANT then
+    note_grant(GENERATORS);
     undefine fill.bank;
     undefine fill.word;
     undefine fill.data;
@@ -519,13 +625,21 @@ begin
   fill.turn := DONE;
 end;
 
--- clock edge
-ruleset stall_pattern: 0..(1 << GENERATORS) - 1 do
+-- clock edge, which marks a refused requester unless the last value is chosen
+ruleset stall_pattern: 0..(1 << GENERATORS) - 1; marked: 0..GENERATORS+1 do
   rule "clock"
     phase = REPLY & fill.turn != WAITING
     & forall g: generator_t do generator[g].turn != WAITING end
+    & may_mark(marked)
   ==>
+  var
+    loop_closes: boolean;
   begin
+    loop_closes := false;
+    if mark = MARKED then
+      loop_closes := refused(mark_requester);
+    end;
+
     if !isundefined(fill_reply.answer) then
       error "reply to a fill writer that did not ask";
     end;
@@ -593,6 +707,16 @@ ruleset stall_pattern: 0..(1 << GENERATORS) - 1 do
     end;
     fill.turn := IDLE;
     phase := PRESENT;
+
+    if loop_closes then
+      if back_at_mark() then
+        error "request refused in a loop";
+      end;
+    elsif marked <= GENERATORS then
+      mark := MARKED;
+      mark_requester := marked;
+      mark_registers := registers();
+    end;
   end;
 end;
 
@@ -625,7 +749,7 @@ invariant "every issued step is on its way to the tile"
 
 -- progress
 invariant "read wait bounded"
-  !CHECK_READ_WAIT | forall g: generator_t do generator[g].wait <= read_wait_limit() end;
+  !CHECK_READ_WAIT | forall g: generator_t do generator[g].wait <= READ_WAIT_LIMIT end;
 
 invariant "fill wait bounded"
   !CHECK_FILL_WAIT | fill.age <= FILL_WAIT_LIMIT;
@@ -635,7 +759,10 @@ cover "reads collide"
   exists g: generator_t do generator[g].wait > 0 end;
 
 cover "read waits the full bound"
-  exists g: generator_t do generator[g].wait = read_wait_limit() end;
+  !CHECK_READ_WAIT | exists g: generator_t do generator[g].wait = READ_WAIT_LIMIT end;
+
+cover "fill write waits the full bound"
+  !CHECK_FILL_WAIT | fill.age = FILL_WAIT_LIMIT;
 
 cover "fill write refused"
   fill.age > 0;

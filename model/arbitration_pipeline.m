@@ -8,7 +8,10 @@ const
   FILL: GENERATORS;
   ECO: false;
   CHECK_FILL_WAIT: false;
-  CHECK_READ_WAIT: true;
+  CHECK_READ_WAIT: false;
+  CHECK_READ_LOOP: false;
+  CHECK_FILL_LOOP: false;
+  READ_WAIT_LIMIT: 0;
   FILL_WAIT_LIMIT: 4;
   FILL_WIN_AGE: 4;
   WATCHED_BANK: 0;
@@ -21,10 +24,11 @@ type
   word_t: 0..WORDS-1;
   bit_t: 0..1;
   step_t: 0..STEPS-1;
-  wait_t: 0..GENERATORS+1;
+  wait_t: 0..READ_WAIT_LIMIT+1;
   age_t: 0..FILL_WAIT_LIMIT+1;
   count_t: 0..GENERATORS+BANKS+1;
   access_t: enum { READ, WRITE };
+  mark_t: enum { UNMARKED, MARKED };
 
   request_t: record
     read: boolean;
@@ -65,6 +69,26 @@ type
     expect: bit_t;
   end;
 
+  registers_t: record
+    dilation_one: boolean;
+    edge: array [generator_t] of boolean;
+    counter: array [generator_t] of step_t;
+    stall: array [generator_t] of boolean;
+    current: array [generator_t] of request_t;
+    upcoming: array [generator_t] of request_t;
+    fill: fill_write_t;
+    pointer: pointers_t;
+    fill_win: array [bank_t] of boolean;
+    address: array [bank_t] of operation_t;
+    macro_out: array [bank_t] of macro_word_t;
+    zero_stage1: array [generator_t] of step_t;
+    zero_stage2: array [generator_t] of step_t;
+    bank_output: array [generator_t] of tile_word_t;
+    expect: array [generator_t] of step_t;
+    memory: bit_t;
+    reference: bit_t;
+  end;
+
 var
   -- job, fixed from reset
   dilation_one: boolean;
@@ -94,17 +118,14 @@ var
   memory: bit_t;
   reference: bit_t;
 
+  -- loop check, a copy of the registers taken after a cycle that refused one requester
+  mark: mark_t;
+  mark_requester: requester_t;
+  mark_registers: registers_t;
+
 function watched(b: bank_t; w: word_t): boolean;
 begin
   return b = WATCHED_BANK & w = WATCHED_WORD;
-end;
-
-function read_wait_limit(): wait_t;
-begin
-  if ECO then
-    return GENERATORS;
-  end;
-  return GENERATORS - 1;
 end;
 
 function pattern_bit(pattern: 0..(1 << GENERATORS) - 1; g: generator_t): boolean;
@@ -253,6 +274,66 @@ begin
   end;
 end;
 
+-- The wait counts feed no rule, and neither does the fill age in the base revision, so they are
+-- left out. A state that comes back without them can then repeat forever.
+function registers(): registers_t;
+var
+  copy: registers_t;
+begin
+  copy.dilation_one := dilation_one;
+  copy.edge := edge;
+  copy.counter := counter;
+  copy.stall := stall;
+  copy.current := current;
+  copy.upcoming := upcoming;
+  copy.fill := fill;
+  if !ECO then
+    undefine copy.fill.age;
+  end;
+  copy.pointer := pointer;
+  copy.fill_win := fill_win;
+  copy.address := address;
+  copy.macro_out := macro_out;
+  copy.zero_stage1 := zero_stage1;
+  copy.zero_stage2 := zero_stage2;
+  copy.bank_output := bank_output;
+  copy.expect := expect;
+  copy.memory := memory;
+  copy.reference := reference;
+  return copy;
+end;
+
+function back_at_mark(): boolean;
+var
+  now: registers_t;
+begin
+  now := registers();
+  return now = mark_registers;
+end;
+
+-- Every loop that refuses a requester passes the end of a cycle in which it was refused, so the
+-- mark is taken only there, and the state is compared only there.
+function may_mark(r: 0..GENERATORS+1): boolean;
+begin
+  if r = GENERATORS + 1 then
+    return true;
+  end;
+  if mark = MARKED then
+    return false;
+  end;
+  if r = FILL then
+    return CHECK_FILL_LOOP;
+  end;
+  return CHECK_READ_LOOP;
+end;
+
+procedure clear_mark();
+begin
+  mark := UNMARKED;
+  undefine mark_requester;
+  undefine mark_registers;
+end;
+
 -- reset, with the job chosen here
 ruleset dilation: boolean; edge_pattern: 0..(1 << GENERATORS) - 1 do
   startstate "reset"
@@ -284,13 +365,17 @@ ruleset dilation: boolean; edge_pattern: 0..(1 << GENERATORS) - 1 do
     undefine bank_output;
     memory := 0;
     reference := 0;
+    clear_mark();
   end;
 end;
 
--- one clock cycle, with the stall register input and a new fill write as free choices
-ruleset stall_pattern: 0..(1 << GENERATORS) - 1; new_write: 0..BANKS * WORDS * 2 do
+-- One clock cycle, with the stall register input and a new fill write as free choices. A marked
+-- value other than the last marks that requester if the cycle refuses it.
+ruleset stall_pattern: 0..(1 << GENERATORS) - 1; new_write: 0..BANKS * WORDS * 2;
+        marked: 0..GENERATORS+1 do
   rule "cycle"
-    (new_write = 0 | isundefined(fill.bank))
+    may_mark(marked)
+    & (new_write = 0 | isundefined(fill.bank))
     & (new_write = 0 | (new_write - 1) % 2 = 0
        | watched(((new_write - 1) / 2) / WORDS, ((new_write - 1) / 2) % WORDS))
   ==>
@@ -308,6 +393,7 @@ ruleset stall_pattern: 0..(1 << GENERATORS) - 1; new_write: 0..BANKS * WORDS * 2
     zero_issue: array [generator_t] of step_t;
     fill_win_next: array [bank_t] of boolean;
     fill_granted: boolean;
+    refused: array [requester_t] of boolean;
   begin
     -- new fill write
     if new_write != 0 then
@@ -372,6 +458,7 @@ ruleset stall_pattern: 0..(1 << GENERATORS) - 1; new_write: 0..BANKS * WORDS * 2
       fill_win_next[b] := false;
     end;
     fill_granted := false;
+    refused[FILL] := !isundefined(fill.bank);
     if !isundefined(fill.bank) then
       fill_granted := grant[fill.bank][FILL];
       if fill_granted then
@@ -395,6 +482,7 @@ ruleset stall_pattern: 0..(1 << GENERATORS) - 1; new_write: 0..BANKS * WORDS * 2
     end;
     if fill_granted then
       undefine fill;
+      refused[FILL] := false;
     end;
 
     -- tile input registers
@@ -463,7 +551,7 @@ ruleset stall_pattern: 0..(1 << GENERATORS) - 1; new_write: 0..BANKS * WORDS * 2
         current[g] := upcoming[g];
         upcoming[g] := step_request(g, (counter[g] + 1) % STEPS);
         wait[g] := 0;
-      elsif plain[g].read & wait[g] < GENERATORS + 1 then
+      elsif plain[g].read & wait[g] < READ_WAIT_LIMIT + 1 then
         wait[g] := wait[g] + 1;
       end;
     end;
@@ -472,6 +560,26 @@ ruleset stall_pattern: 0..(1 << GENERATORS) - 1; new_write: 0..BANKS * WORDS * 2
     fill_win := fill_win_next;
     for g: generator_t do
       stall[g] := pattern_bit(stall_pattern, g);
+    end;
+
+    -- loop check
+    for g: generator_t do
+      refused[g] := plain[g].read & !advance[g];
+    end;
+    if mark = MARKED then
+      if mark_requester = FILL & fill_granted then
+        clear_mark();
+      elsif mark_requester != FILL & advance[mark_requester] then
+        clear_mark();
+      elsif refused[mark_requester] & back_at_mark() then
+        error "request refused in a loop";
+      end;
+    elsif marked <= GENERATORS then
+      if refused[marked] then
+        mark := MARKED;
+        mark_requester := marked;
+        mark_registers := registers();
+      end;
     end;
   end;
 end;
@@ -495,7 +603,7 @@ invariant "every issued step is on its way to the tile"
 
 -- progress
 invariant "read wait bounded"
-  !CHECK_READ_WAIT | forall g: generator_t do wait[g] <= read_wait_limit() end;
+  !CHECK_READ_WAIT | forall g: generator_t do wait[g] <= READ_WAIT_LIMIT end;
 
 invariant "fill wait bounded"
   !CHECK_FILL_WAIT | isundefined(fill.age) | fill.age <= FILL_WAIT_LIMIT;
@@ -503,6 +611,12 @@ invariant "fill wait bounded"
 -- reachability
 cover "reads collide"
   exists g: generator_t do wait[g] > 0 end;
+
+cover "read waits the full bound"
+  !CHECK_READ_WAIT | exists g: generator_t do wait[g] = READ_WAIT_LIMIT end;
+
+cover "fill write waits the full bound"
+  !CHECK_FILL_WAIT | (!isundefined(fill.age) & fill.age = FILL_WAIT_LIMIT);
 
 cover "fill write refused"
   !isundefined(fill.age) & fill.age > 0;

@@ -4,40 +4,61 @@ MODEL_THREADS := 4
 RUMUR := rumur
 MODEL_CC := cc
 
-MODEL_RUNS := messages_base messages_starve messages_eco \
-              pipeline_base pipeline_starve pipeline_eco
+MODEL_RUNS := messages_base messages_base_read_below messages_starve messages_fill_loop \
+              messages_eco messages_eco_fill_below messages_one_bank_eco_read_loop \
+              messages_three_read_loop messages_three_eco_read_loop \
+              pipeline_base pipeline_base_read_below pipeline_starve pipeline_starve_long pipeline_fill_loop \
+              pipeline_eco pipeline_eco_read_below pipeline_eco_fill_below
 MODEL_MUTANTS := messages_two_grants messages_lost_write messages_lost_zero \
                  messages_stuck_fill pipeline_two_grants pipeline_early_upcoming \
                  pipeline_wrong_register pipeline_lost_write pipeline_early_zero \
                  pipeline_wrong_step pipeline_late_win
-MODEL_MISSES := messages_eco_read_wait messages_three_read_wait
 
-.PHONY: model model-mutants model-misses
+.PHONY: model model-mutants
 
 model: $(MODEL_RUNS:%=$(MODEL_BUILD)/%.ok)
 
 model-mutants: $(MODEL_MUTANTS:%=$(MODEL_BUILD)/%.ok)
 
-model-misses: $(MODEL_MISSES:%=$(MODEL_BUILD)/%.ok)
-
 # revisions and checks
 $(MODEL_BUILD)/messages_%.ok: MODEL_SOURCE = model/arbitration_messages.m
 $(MODEL_BUILD)/pipeline_%.ok: MODEL_SOURCE = model/arbitration_pipeline.m
 
-$(MODEL_BUILD)/messages_base.ok $(MODEL_BUILD)/pipeline_base.ok: MODEL_SET = ECO=false CHECK_FILL_WAIT=false CHECK_READ_WAIT=true
-$(MODEL_BUILD)/messages_starve.ok $(MODEL_BUILD)/pipeline_starve.ok: MODEL_SET = ECO=false CHECK_FILL_WAIT=true CHECK_READ_WAIT=true
-$(MODEL_BUILD)/messages_starve.ok $(MODEL_BUILD)/pipeline_starve.ok: MODEL_EXPECT = invariant "fill wait bounded" failed
+THREE := GENERATORS=3 BANKS=1 WORDS=1
+
+# read wait bounds, and each failing one refusal short
+$(MODEL_BUILD)/messages_base.ok $(MODEL_BUILD)/pipeline_base.ok: MODEL_SET = CHECK_READ_WAIT=true READ_WAIT_LIMIT=1
+$(MODEL_BUILD)/messages_base_read_below.ok $(MODEL_BUILD)/pipeline_base_read_below.ok: \
+  MODEL_SET = CHECK_READ_WAIT=true READ_WAIT_LIMIT=0
+$(MODEL_BUILD)/pipeline_eco.ok: MODEL_SET = ECO=true CHECK_READ_WAIT=true READ_WAIT_LIMIT=1 CHECK_FILL_WAIT=true
+$(MODEL_BUILD)/pipeline_eco_read_below.ok: MODEL_SET = ECO=true CHECK_READ_WAIT=true READ_WAIT_LIMIT=0
+
+# fill wait bound of the ECO, and failing one refusal short
+$(MODEL_BUILD)/messages_eco.ok: MODEL_SET = ECO=true CHECK_FILL_WAIT=true
+$(MODEL_BUILD)/messages_eco_fill_below.ok $(MODEL_BUILD)/pipeline_eco_fill_below.ok: \
+  MODEL_SET = ECO=true CHECK_FILL_WAIT=true FILL_WAIT_LIMIT=3
+
+# the base fill wait, past the ECO's bound and past 32 refusals
+$(MODEL_BUILD)/messages_starve.ok $(MODEL_BUILD)/pipeline_starve.ok: MODEL_SET = CHECK_FILL_WAIT=true
+$(MODEL_BUILD)/pipeline_starve_long.ok: MODEL_SET = CHECK_FILL_WAIT=true FILL_WAIT_LIMIT=32
+
+# requests refused forever, the ECO case with two generators on one bank of one word
+$(MODEL_BUILD)/messages_fill_loop.ok $(MODEL_BUILD)/pipeline_fill_loop.ok: MODEL_SET = CHECK_FILL_LOOP=true
+$(MODEL_BUILD)/messages_one_bank_eco_read_loop.ok: MODEL_SET = BANKS=1 WORDS=1 ECO=true CHECK_READ_LOOP=true
+$(MODEL_BUILD)/messages_three_read_loop.ok: MODEL_SET = $(THREE) CHECK_READ_LOOP=true
+$(MODEL_BUILD)/messages_three_eco_read_loop.ok: MODEL_SET = $(THREE) ECO=true CHECK_READ_LOOP=true
+
+MODEL_READ_BELOW := $(MODEL_BUILD)/messages_base_read_below.ok $(MODEL_BUILD)/pipeline_base_read_below.ok \
+                    $(MODEL_BUILD)/pipeline_eco_read_below.ok
+MODEL_FILL_BELOW := $(MODEL_BUILD)/messages_eco_fill_below.ok $(MODEL_BUILD)/pipeline_eco_fill_below.ok \
+                    $(MODEL_BUILD)/messages_starve.ok $(MODEL_BUILD)/pipeline_starve.ok $(MODEL_BUILD)/pipeline_starve_long.ok
+MODEL_LOOPS := $(patsubst %,$(MODEL_BUILD)/%.ok,$(filter %_loop,$(MODEL_RUNS)))
+$(MODEL_READ_BELOW): MODEL_EXPECT = invariant "read wait bounded" failed
+$(MODEL_FILL_BELOW): MODEL_EXPECT = invariant "fill wait bounded" failed
+$(MODEL_LOOPS): MODEL_EXPECT = request refused in a loop
 
 # One thread searches strictly by depth, so these runs print the shortest counterexample.
-$(MODEL_BUILD)/messages_starve.ok $(MODEL_BUILD)/pipeline_starve.ok: MODEL_THREADS = 1
-$(MODEL_MISSES:%=$(MODEL_BUILD)/%.ok): MODEL_THREADS = 1
-$(MODEL_BUILD)/pipeline_eco.ok: MODEL_SET = ECO=true CHECK_FILL_WAIT=true CHECK_READ_WAIT=true
-
-# The ECO lets a stalled generator lose to fill wins without bound, so the read bound is checked in model-misses.
-$(MODEL_BUILD)/messages_eco.ok: MODEL_SET = ECO=true CHECK_FILL_WAIT=true CHECK_READ_WAIT=false
-
-$(MODEL_BUILD)/messages_eco_read_wait.ok: MODEL_SET = ECO=true CHECK_FILL_WAIT=true CHECK_READ_WAIT=true
-$(MODEL_BUILD)/messages_three_read_wait.ok: MODEL_SET = GENERATORS=3 BANKS=1 WORDS=1 CHECK_READ_WAIT=true
+$(MODEL_READ_BELOW) $(MODEL_FILL_BELOW) $(MODEL_LOOPS): MODEL_THREADS = 1
 
 # deliberately broken models
 $(MODEL_BUILD)/messages_two_grants.ok: MODEL_EDIT = s/reply_fill(REFUSE, b);/reply_fill(GRANT, b);/
@@ -60,7 +81,7 @@ $(MODEL_BUILD)/pipeline_early_zero.ok: MODEL_EDIT = s/zero_stage2 := zero_stage1
 $(MODEL_BUILD)/pipeline_early_zero.ok: MODEL_EXPECT = invariant "every issued step is on its way to the tile" failed
 $(MODEL_BUILD)/pipeline_wrong_step.ok: MODEL_EDIT = s/macro_out\[b\].step := operation.step;/macro_out[b].step := (operation.step + 1) % STEPS;/
 $(MODEL_BUILD)/pipeline_wrong_step.ok: MODEL_EXPECT = step reaches its tile out of order
-$(MODEL_BUILD)/pipeline_late_win.ok: MODEL_SET = ECO=true CHECK_FILL_WAIT=true CHECK_READ_WAIT=true
+$(MODEL_BUILD)/pipeline_late_win.ok: MODEL_SET = ECO=true CHECK_FILL_WAIT=true
 $(MODEL_BUILD)/pipeline_late_win.ok: MODEL_EDIT = s/fill.age = FILL_WIN_AGE - 1 then/fill.age = FILL_WIN_AGE then/
 $(MODEL_BUILD)/pipeline_late_win.ok: MODEL_EXPECT = invariant "fill wait bounded" failed
 

@@ -7,6 +7,7 @@ MODEL_CC := cc
 MODEL_RUNS := messages_base messages_base_read_below messages_starve messages_fill_loop \
               messages_eco messages_eco_fill_below messages_one_bank_eco_read_loop \
               messages_three_read_loop messages_three_eco_read_loop \
+              messages_one_bank_read_loop_free messages_one_bank_eco_fill_loop_free \
               pipeline_base pipeline_base_read_below pipeline_starve pipeline_starve_long pipeline_fill_loop \
               pipeline_eco pipeline_eco_read_below pipeline_eco_fill_below
 MODEL_MUTANTS := messages_two_grants messages_lost_write messages_lost_zero \
@@ -47,6 +48,10 @@ $(MODEL_BUILD)/messages_fill_loop.ok $(MODEL_BUILD)/pipeline_fill_loop.ok: MODEL
 $(MODEL_BUILD)/messages_one_bank_eco_read_loop.ok: MODEL_SET = BANKS=1 WORDS=1 ECO=true CHECK_READ_LOOP=true
 $(MODEL_BUILD)/messages_three_read_loop.ok: MODEL_SET = $(THREE) CHECK_READ_LOOP=true
 $(MODEL_BUILD)/messages_three_eco_read_loop.ok: MODEL_SET = $(THREE) ECO=true CHECK_READ_LOOP=true
+
+# the loop check passing where a bound holds
+$(MODEL_BUILD)/messages_one_bank_read_loop_free.ok: MODEL_SET = BANKS=1 WORDS=1 CHECK_READ_LOOP=true
+$(MODEL_BUILD)/messages_one_bank_eco_fill_loop_free.ok: MODEL_SET = BANKS=1 WORDS=1 ECO=true CHECK_FILL_LOOP=true
 
 MODEL_READ_BELOW := $(MODEL_BUILD)/messages_base_read_below.ok $(MODEL_BUILD)/pipeline_base_read_below.ok \
                     $(MODEL_BUILD)/pipeline_eco_read_below.ok

@@ -307,10 +307,14 @@ When requests meet
    * - case
      - outcome
    * - two reads of one bank in one cycle
-     - inside the engine; results and their order are unchanged
+     - inside the engine; the losing read is presented again, and its wait
+       has no bound under some stall patterns (specification, Read wait);
+       results and their order are unchanged
    * - a fill write and a read on one bank
-     - the read goes first and the fill waits, so act_tready can fall;
-       results are unchanged
+     - the read goes first and the fill waits while any read wants the bank,
+       at dilation 2 and 4 for the rest of a generator's job, so act_tready
+       can stay low that long; with the functional ECO a fill write is
+       refused at most four times; results are unchanged
    * - a fill into the half that the running layer reads
      - act_tready stays low until the running layer releases that
        half; the running layer's results are unchanged

@@ -83,12 +83,17 @@ Constants at the top of each model select what is checked.
      - Meaning
    * - ``ECO``
      - false for the base revision, true for the fill-write age rule
-   * - ``CHECK_FILL_WAIT``
-     - checks that a fill write is refused at most ``FILL_WAIT_LIMIT`` (4) times
    * - ``CHECK_READ_WAIT``
-     - checks that a read is refused at most once per other generator, plus once in the ECO revision
+     - checks that a read is refused at most ``READ_WAIT_LIMIT`` times
+   * - ``CHECK_FILL_WAIT``
+     - checks that a fill write is refused at most ``FILL_WAIT_LIMIT`` times (4 unless a run sets it)
+   * - ``CHECK_READ_LOOP``, ``CHECK_FILL_LOOP``
+     - looks for a loop in which a read, or the fill write, is refused and never granted
    * - ``GENERATORS``, ``BANKS``, ``WORDS``
      - model size
+
+Every check is off unless a run turns it on. The wait counters stop one above
+their limit, so a larger limit adds states.
 
 The make fragment copies a model into ``build/model/`` and sets these
 constants with ``sed``. A run stops with an error when a constant it sets is
@@ -158,102 +163,294 @@ Properties
      - Fill wait bound (``CHECK_FILL_WAIT``)
      - invariant
      - invariant
+   * - Progress
+     - No request is refused in a loop (``CHECK_READ_LOOP``, ``CHECK_FILL_LOOP``)
+     - error at the clock
+     - error at the end of the cycle
 
 Cover statements make sure that reads collide, that a fill write is refused,
-that a fill write wins outright in the ECO revision, that a written one comes
-back from a read and that zero words reach the crossbar. Rumur reports a cover
-that is never reached as an error.
+that a checked wait reaches its limit, that a fill write wins outright in the
+ECO revision, that a written one comes back from a read and that zero words
+reach the crossbar. Rumur reports a cover that is never reached as an error.
+A run that passes a wait bound of N therefore also shows a wait of exactly N.
 
 The deadlock check is weak in both models. A generator may always step without
 a read and the fill writer may always stay idle, so a state without a way out
-cannot arise from the arbitration itself. The two wait bounds carry the
-progress argument instead.
+cannot arise from the arbitration itself. The wait bounds and the loop check
+carry the progress argument instead.
+
+Loop check
+~~~~~~~~~~
+
+Rumur checks safety properties, and its ``liveness`` property only asks that
+from every state some state with the property can be reached. With free stall
+and fill inputs that holds trivially, and rumur has no fairness or temporal
+property that could state "refused forever". A wait bound that fails shows
+one wait of that length only, however large the bound.
+
+The loop check shows an unbounded wait directly. At the end of a cycle in
+which the chosen requester was refused, the clock rule (the cycle rule in the
+pipeline model) may copy the whole model state into a mark. The wait counters are left out of the copy, and so is the fill
+age in the base revision, because no rule reads them. A grant to the marked
+requester drops the mark. If the state at the end of a later cycle that
+refused it again equals the mark, the run stops with ``request refused in a
+loop``. The cycles between the mark and that point can then repeat forever
+with the same inputs, and the requester is refused in every pass and never
+granted. Every such loop passes the end of a cycle that refuses the
+requester, so marking only there loses none of them. The mark doubles the
+state vector of every run, but it adds states only where a loop check is on.
 
 Running
 -------
 
-``make model`` runs the six required runs. ``make model-mutants`` runs the
-deliberately broken models. ``make model-misses`` runs the checks that fail at
-present. Without the top Makefile, ``make -f model/model.mk model`` does the
-same from the repository root. A target fails when rumur or the C compiler is
-missing.
+``make model`` runs the nineteen runs of the results table below.
+``make model-mutants`` runs the deliberately broken models. Without the top
+Makefile, ``make -f model/model.mk model`` does the same from the repository
+root. A target fails when rumur or the C compiler is missing.
+
+A run that states a bound must pass. A run one refusal below a bound, a run
+of a bound that the base revision does not meet and a loop run must each stop
+with their own message (``MODEL_EXPECT``), and the target fails if such a run
+passes or stops with another error. Every wait bound that holds is therefore
+seen to fail one refusal short.
 
 Each run generates ``build/model/NAME.m``, ``NAME.c``, the verifier ``NAME``
-and its output ``NAME.out``. The verifiers use four threads. The runs that
-must find a counterexample use one thread, because only then is the search
-strictly breadth first and the printed trace the shortest.
+and its output ``NAME.out``. The verifiers of the passing runs use four
+threads. The runs that must find a counterexample use one thread, because
+only then is the search strictly breadth first and the printed trace the
+shortest.
 
 Results
 -------
 
-All runs below used rumur 2025.02.02 and GCC on a 15-core machine. A time is
-the wall time of the verifier.
+The figures below come from ``make -f model/model.mk model`` at commit
+5d5ec79, with rumur 2025.02.02 and GCC 12.4 on a 15-core machine, one run
+after another, and the two loop-free runs from the same target at commit
+e6ff9ff. A time is the wall time of the verifier. The whole target took 23
+minutes at 5d5ec79 and 20 minutes at e6ff9ff, with the same state counts.
 
-.. list-table::
+.. list-table:: Configurations
+   :header-rows: 1
+
+   * - Name
+     - Model
+     - Generators
+     - Banks
+     - Words a bank
+   * - M2
+     - messages
+     - 2
+     - 2
+     - 2
+   * - M1
+     - messages
+     - 2
+     - 1
+     - 1
+   * - M3
+     - messages
+     - 3
+     - 1
+     - 1
+   * - P2
+     - pipeline
+     - 2
+     - 2
+     - 2
+
+A bound is a number of refusals of one request. A loop run has no bound and
+is reported as "none". The two loop-free runs show the loop check passing
+where a bound holds (one refusal and four), so that a loop run does not stop
+on every mark.
+
+.. list-table:: Wait bounds
    :header-rows: 1
 
    * - Run
-     - Model
-     - Revision and checks
+     - Revision
+     - Configuration
+     - Property
+     - Bound
+     - Result
      - States
      - Time
-     - Verdict
    * - ``messages_base``
-     - messages
-     - base, read wait
+     - base
+     - M2
+     - read wait
+     - 1
+     - holds
      - 10,772,920
-     - 34 s
-     - no error
-   * - ``messages_starve``
-     - messages
-     - base, fill wait
-     - 9,728,868
-     - 121 s
-     - fill wait bound fails, as required
-   * - ``messages_eco``
-     - messages
-     - ECO, fill wait
-     - 14,346,152
-     - 46 s
-     - no error
+     - 49 s
+   * - ``messages_base_read_below``
+     - base
+     - M2
+     - read wait
+     - 0
+     - fails, as required
+     - 934
+     - 0 s
    * - ``pipeline_base``
-     - pipeline
-     - base, read wait
+     - base
+     - P2
+     - read wait
+     - 1
+     - holds
      - 613,716
-     - 43 s
-     - no error
-   * - ``pipeline_starve``
-     - pipeline
-     - base, fill wait
-     - 42,616
-     - 3 s
-     - fill wait bound fails, as required
+     - 68 s
+   * - ``pipeline_base_read_below``
+     - base
+     - P2
+     - read wait
+     - 0
+     - fails, as required
+     - 5,016
+     - 0 s
+   * - ``messages_three_read_loop``
+     - base
+     - M3
+     - read wait
+     - none
+     - refusal loop found
+     - 2,702,791
+     - 44 s
    * - ``pipeline_eco``
-     - pipeline
-     - ECO, read and fill wait
+     - ECO
+     - P2
+     - read wait and fill wait
+     - 1 and 4
+     - both hold
      - 684,916
-     - 50 s
-     - no error
-   * - ``messages_eco_read_wait``
-     - messages
-     - ECO, read and fill wait
-     - 12,940,420
-     - 174 s
-     - read wait bound fails (open)
-   * - ``messages_three_read_wait``
-     - messages, three generators, one bank of one word
-     - base, read wait
-     - 1,512,789
-     - 22 s
-     - read wait bound fails (open)
+     - 79 s
+   * - ``pipeline_eco_read_below``
+     - ECO
+     - P2
+     - read wait
+     - 0
+     - fails, as required
+     - 5,016
+     - 0 s
+   * - ``messages_one_bank_eco_read_loop``
+     - ECO
+     - M1
+     - read wait
+     - none
+     - refusal loop found
+     - 2,370,796
+     - 29 s
+   * - ``messages_three_eco_read_loop``
+     - ECO
+     - M3
+     - read wait
+     - none
+     - refusal loop found
+     - 2,745,567
+     - 53 s
+   * - ``messages_starve``
+     - base
+     - M2
+     - fill wait
+     - 4
+     - fails, as required
+     - 9,728,868
+     - 168 s
+   * - ``pipeline_starve``
+     - base
+     - P2
+     - fill wait
+     - 4
+     - fails, as required
+     - 42,616
+     - 4 s
+   * - ``pipeline_starve_long``
+     - base
+     - P2
+     - fill wait
+     - 32
+     - fails, as required
+     - 902,724
+     - 324 s
+   * - ``messages_fill_loop``
+     - base
+     - M2
+     - fill wait
+     - none
+     - refusal loop found
+     - 2,698,053
+     - 37 s
+   * - ``pipeline_fill_loop``
+     - base
+     - P2
+     - fill wait
+     - none
+     - refusal loop found
+     - 520,460
+     - 117 s
+   * - ``messages_eco``
+     - ECO
+     - M2
+     - fill wait
+     - 4
+     - holds
+     - 11,618,544
+     - 53 s
+   * - ``messages_one_bank_read_loop_free``
+     - base
+     - M1
+     - read wait
+     - no loop
+     - no loop found
+     - 621,375
+     - 2 s
+   * - ``messages_one_bank_eco_fill_loop_free``
+     - ECO
+     - M1
+     - fill wait
+     - no loop
+     - no loop found
+     - 912,615
+     - 3 s
+   * - ``messages_eco_fill_below``
+     - ECO
+     - M2
+     - fill wait
+     - 3
+     - fails, as required
+     - 8,612,092
+     - 149 s
+   * - ``pipeline_eco_fill_below``
+     - ECO
+     - P2
+     - fill wait
+     - 3
+     - fails, as required
+     - 8,584
+     - 1 s
 
-A state of the messages model takes 183 bits and one of the pipeline model
-143 bits.
+The read wait bound is one refusal with two generators in the base revision,
+in both models, and in the ECO revision of the pipeline model. Zero fails in
+each. With three generators there is no bound in either revision, and the ECO
+revision of the messages model has none with two generators either. The fill
+wait of the base revision has no bound in either model, and in the ECO
+revision it is four refusals in both, with three failing.
 
-In the ECO revision no fill write is refused more than four times, in either
-model. In the base revision the bound fails in both. The read wait bound holds
-in the base revision with two generators in both models, and in the ECO
-revision of the pipeline model. It fails in the two runs of ``model-misses``.
+The ECO loop with two generators was found in M1, not M2. M2 holds every run
+of M1, with both requesters on bank 0 word 0 and bank 1 idle, so the loop is
+one of M2 too. A loop search in M2 itself was stopped after 10 minutes at 49
+million states and 2.9 GB without an answer. Before the loop check the two
+runs then listed as misses showed these faults as failed bounds of two,
+``messages_eco_read_wait`` in M2 (12,940,420 states, 206 s) and
+``messages_three_read_wait`` in M3 (1,512,789 states, 26 s), both run again
+at commit c2c4b95.
+
+A state of M2 takes 366 bits and one of P2 282 bits, about half of each
+being the mark. The largest runs peaked at 660 MB (``messages_starve``, one
+thread) and 760 MB (``messages_eco``, four threads) resident.
+
+Loop checks that must pass in M2 and P2 were tried and stopped after 10
+minutes without an answer: the base read loop and the ECO fill loop in P2
+(1.3 and 1.8 million states) and the ECO fill loop in M2 (41 million states).
+Only M1 has passing loop runs.
 
 Broken models
 ~~~~~~~~~~~~~
@@ -338,70 +535,112 @@ In the full design each generator reads only its own bank class at dilations
 above 1, so in the base revision a fill write into a class that a running
 generator uses waits for the rest of that job.
 
-Read refused without bound, messages model, ECO revision (open)
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Fill refused in a loop, base revision
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-#. Cycle 0. Both generators read bank 0 and the fill writer presents a write
-   to bank 0. Generator 0 wins and the pointer of bank 0 moves to generator 1.
-   Generator 1 and the write are refused.
-#. Cycles 1 to 3. Generator 1 is stalled. Generator 0 reads bank 0 and wins
-   each cycle. The write is refused three more times, and at the end of cycle
-   3 the win for bank 0 is registered.
-#. Cycle 4. Generator 1 is unstalled and reissues its read. Generator 0 steps
-   without a read. The fill write wins bank 0 outright and generator 1 is
-   refused a second time.
-#. Cycles 5 to 8. Generator 1 is stalled again. The fill writer presents a new
-   write to bank 0, and generator 0 reads bank 0 in every cycle, so the new
-   write is refused four times and its win is registered.
-#. Cycle 9. Generator 1 reissues and loses to the second fill win. That is its
-   third refusal, one more than the bound of two.
+In ``messages_fill_loop`` cycle 0 has no reads and no write. In cycle 1
+generator 0 reads bank 0 word 0 and wins, and the fill writer presents a write
+to the same word, which is refused. The mark is taken at the end of cycle 1.
+Cycle 2 repeats cycle 1, and its end equals the mark. The loop is one cycle
+long.
 
-Cycles 5 to 9 can repeat forever. Generator 1 presents its read once every five
-cycles and is refused each time, although the pointer of bank 0 points at it
-throughout. A result-collection stall that repeats every five cycles is enough.
-The pipeline model with its job does not reach this case, because there no
-generator reads one bank in four cycles running while another waits for it.
+In ``pipeline_fill_loop`` the job is at a dilation other than 1 with no edge
+tile. The fill writer presents a write to bank 0 word 0 in cycle 2 and is
+refused, and the mark is taken. Generator 0 reads bank 0 at every step, and at
+the end of cycle 6 its counter has come round the four steps of the job and
+the state equals the mark. The loop is one pass of the job, with the write
+refused in each of its four cycles. ``pipeline_starve_long`` shows the same
+case as a wait of 33 refusals, from cycle 0 to cycle 32, with no stall.
 
-Read refused without bound, three generators, base revision (open)
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Read refused in a loop, three generators
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-This run uses three generators and a single bank of one word.
+``messages_three_read_loop`` and ``messages_three_eco_read_loop`` print the
+same trace. The fill writer stays idle throughout.
 
-#. Cycle 0. Generators 0 and 2 read the bank and generator 1 steps without a
-   read. Generator 0 wins, the pointer moves to 1 and generator 2 is refused.
-#. Cycle 1. Generators 1 and 2 read the bank and generator 0 steps without a
-   read. Generator 1 wins, the pointer moves to 2 and generator 2 is refused a
-   second time.
-#. Cycle 2. Generator 2 is stalled. Generator 0 reads the bank and wins, and
-   the pointer moves past generator 0 to generator 1.
-#. Cycle 3. Generator 2 reissues and generator 1 reads the bank. The pointer
-   points at generator 1, which wins. Generator 2 is refused a third time,
-   one more than the bound of two.
+#. Cycle 0. Generators 0 and 1 read the bank and generator 2 steps without a
+   read. Generator 0 wins, the pointer moves to generator 1 and generator 1 is
+   refused. The mark is taken.
+#. Cycle 1. Generator 1 is stalled. Generator 2 reads the bank and wins, and
+   the pointer moves past generator 1 to generator 0.
+#. Cycle 2. Every generator is stalled.
+#. Cycle 3. Generator 0 reads the bank and wins against the reissued read of
+   generator 1, and generator 2 steps without a read. The state equals the
+   mark.
 
-Cycles 2 and 3 can repeat forever. The pointer passes a stalled generator, so
-a generator that is stalled in every other cycle can lose every time it
-presents. The design has four generators, so this applies to it.
+Cycles 1 to 3 can repeat forever. Generator 1 presents once every three cycles
+and loses every time, because while it is stalled the pointer moves past it
+to the next winner. The arbiter of dce_bank moves its turn the same way. A
+fourth generator that presents nothing changes no grant in this loop, so the
+design with four generators has it too in either revision. That step is
+argued here and was not run.
+
+Read refused in a loop, ECO revision, two generators
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``messages_one_bank_eco_read_loop`` uses one bank of one word.
+
+#. Cycles 0 to 2. Generator 0 reads the bank and wins, generator 1 steps
+   without a read, and a fill write presented in cycle 0 is refused three
+   times.
+#. Cycle 3. Generator 0 is stalled. Generator 1 reads the bank and wins, the
+   write is refused a fourth time and its win is registered.
+#. Cycle 4. Generator 0 presents a new read, generator 1 steps without a
+   read, and the fill write wins outright. Generator 0 is refused and the mark
+   is taken.
+#. Cycles 5 to 8. Generator 0 is stalled. The fill writer presents a new
+   write, generator 1 reads the bank and wins in every cycle, and the write is
+   refused four times and its win is registered.
+#. Cycle 9. Generator 0 reissues, generator 1 steps without a read, and the
+   fill write wins outright. Generator 0 is refused and the state equals the
+   mark.
+
+Cycles 5 to 9 can repeat forever. Generator 0 presents once every five cycles
+and loses to a fill win each time, although the pointer points at it
+throughout. The pipeline model does not reach this case, because there no
+generator reads one bank in four cycles running while the other waits for it.
+
+Bounds one refusal short
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+* ``messages_base_read_below``. In cycle 0 both generators read bank 0
+  word 0, generator 0 wins and generator 1 is refused once.
+* ``pipeline_base_read_below`` and ``pipeline_eco_read_below`` print the same
+  trace. At dilation 1 generator 0 is stalled in cycle 1 while generator 1
+  advances, and in cycle 2 both read bank 1. Generator 0 wins and generator 1
+  is refused once.
+* ``messages_eco_fill_below`` and ``pipeline_eco_fill_below``. Generator 0
+  reads bank 0 in cycles 0 to 3 and wins each time. A fill write to bank 0
+  presented in cycle 0 is refused four times, and its win is registered at the
+  end of cycle 3. It would be granted in cycle 4.
 
 What the models leave out
 -------------------------
 
 * Sizes are two generators, two banks of two words and one-bit data, against
-  four generators and eight banks of 256 words. The only three-generator run
-  is the messages model with one bank of one word.
+  four generators and eight banks of 256 words. The three-generator runs and
+  the ECO loop with two generators use the messages model with one bank of
+  one word.
 * Data is tracked for one word. An address mix-up between two words of a bank
   in the RTL would not show here.
 * The messages model lets every step read any word. The pipeline model has a
   single job shape of four steps that repeats. Neither loads a new job, and
   neither models job ends, reset during operation or the slab order of the
-  fill writer, which may write any word at any time.
+  fill writer, which may write any word at any time. A round end, at which a
+  generator waits for the others and presents nothing, is therefore not seen
+  to end any wait.
 * The stall bits are free inputs. Result collection itself is not modelled.
+  In the design a stall bit is high only while its tile is ahead of the
+  others, and whether result collection can produce the stall patterns of the
+  read loops above is not checked.
 * The messages model returns read words two cycles after the grant. Only the
   pipeline model has the full latency.
 * The crossbar is 2-to-2 and routes by the owner that travels with each
   operation.
-* Rumur liveness properties are not used. With free stall and fill inputs
-  every state can reach every progress condition, so they would hold
-  trivially.
+* Rumur liveness properties are not used (see Loop check). A loop run shows
+  that one input sequence refuses a request forever. A wait bound that holds
+  shows that no input sequence refuses one request more often.
+* The pipeline model has no three-generator run.
 
 Decisions for the specification
 -------------------------------
@@ -435,8 +674,8 @@ choice given here.
    * - ECO age
      - The age counts refusals of the current write and clears on its grant. The win bit is set at the end of a cycle in which a write of age 3 is refused, and the write is granted in the next cycle, after four refusals.
    * - Read wait bound
-     - Counted in refused presentations of one request, with stalled cycles left out. The bound is one less than the number of generators in the base revision and the number of generators with the ECO. Both bounds fail under some stall patterns, as shown above, and need a rule or an accepted limit.
-   * - Fill wait in the base revision
-     - Unbounded, as shown above. The specification should state whether the base revision is acceptable with it.
+     - Counted in refused presentations of one request, with stalled cycles left out. One refusal with two generators in the base revision. No bound with three generators in either revision, nor with two in the ECO revision of the messages model, as shown above. The specification states the read wait with this result.
+   * - Fill wait
+     - Unbounded in the base revision, as shown above, which the requirements accept. Four refusals with the ECO.
    * - Next job and the restructured loop
      - Not modelled. When a job starts, both request registers must be loaded from the new job, and the request after next that is computed in the last two steps of a job must come from the parameters of the job that follows, or the generator must wait.

@@ -215,6 +215,41 @@ byte pair from each tile, can form. A single stall for all four generators
 would hang the ECO revision, in which a fill write can hold back one
 generator while the others reach their last tap.
 
+Read wait
+~~~~~~~~~
+
+The read wait is the number of times one request is refused. Cycles in which
+its generator is stalled present nothing and are not counted. In the design
+the read wait has no bound, in either revision. The pointer of a bank moves
+past a generator that is stalled, so a generator whose stall bit is high
+between its presentations can lose to another generator each time it
+presents. Three generators are enough, with the losing one presenting once in
+three cycles. In the ECO revision a fill win refuses the reads of its bank,
+and with one other generator reading, a generator that presents once in five
+cycles can lose to a fill win each time. A bound holds only with two
+generators, at one refusal, in the base revision, and in the ECO revision
+while both follow the fixed job of the pipeline model.
+
+This is a starvation fault of the arbiter. It needs result collection to
+stall the losing generator in step with its losses, and whether it can is not
+known. The model results are in doc/model_check.rst.
+
+Fill wait
+~~~~~~~~~
+
+The fill wait is the number of times one fill write is refused. In the base
+revision a fill write is granted only in a cycle in which no read wants its
+bank, so its wait has no bound. At dilation 2 and 4 a generator reads only the
+bank of its own class, and a fill write into that bank is refused in every
+cycle of the generator's sweeps in which it is not stalled, for the rest of
+its job. The requirements accept this for the base revision.
+
+The functional ECO bounds the fill wait at four refusals. The win bit of a
+bank is set at the end of the cycle in which a write is refused for the
+fourth time, and in the next cycle the write is granted and every read of
+that bank is refused and presented again. The bank's pointer does not move in
+that cycle.
+
 Latency
 -------
 

@@ -190,9 +190,9 @@ one wait of that length only, however large the bound.
 
 The loop check shows an unbounded wait directly. At the end of a cycle in
 which the chosen requester was refused, the clock rule (the cycle rule in the
-pipeline model) may copy the whole model state into a mark. The wait counters are left out of the copy, and so is the fill
-age in the base revision, because no rule reads them. A grant to the marked
-requester drops the mark. If the state at the end of a later cycle that
+pipeline model) may copy the whole model state into a mark. The wait counters
+are left out of the copy, and so is the fill age in the base revision,
+because no rule reads them. A grant to the marked requester drops the mark. If the state at the end of a later cycle that
 refused it again equals the mark, the run stops with ``request refused in a
 loop``. The cycles between the mark and that point can then repeat forever
 with the same inputs, and the requester is refused in every pass and never
@@ -212,7 +212,10 @@ A run that states a bound must pass. A run one refusal below a bound, a run
 of a bound that the base revision does not meet and a loop run must each stop
 with their own message (``MODEL_EXPECT``), and the target fails if such a run
 passes or stops with another error. Every wait bound that holds is therefore
-seen to fail one refusal short.
+seen to fail one refusal short. Given the settings of the ECO fill loop on one
+bank, which has no loop, ``messages_fill_loop`` passes and its target fails
+with ``did not fail with: request refused in a loop`` (tried at commit
+e658cc8 with ``MODEL_SET`` and ``MODEL_BUILD`` given to make).
 
 Each run generates ``build/model/NAME.m``, ``NAME.c``, the verifier ``NAME``
 and its output ``NAME.out``. The verifiers of the passing runs use four
@@ -436,8 +439,8 @@ revision it is four refusals in both, with three failing.
 
 The ECO loop with two generators was found in M1, not M2. M2 holds every run
 of M1, with both requesters on bank 0 word 0 and bank 1 idle, so the loop is
-one of M2 too. A loop search in M2 itself was stopped after 10 minutes at 49
-million states and 2.9 GB without an answer. Before the loop check the two
+one of M2 too. A loop search in M2 itself, with the model of commit e6ff9ff,
+was stopped after 10 minutes at 45.6 million states without an answer. Before the loop check the two
 runs then listed as misses showed these faults as failed bounds of two,
 ``messages_eco_read_wait`` in M2 (12,940,420 states, 206 s) and
 ``messages_three_read_wait`` in M3 (1,512,789 states, 26 s), both run again
@@ -498,7 +501,8 @@ the message in the table, and the target fails if the edit does not apply.
      - the ECO win is registered when the write has waited four cycles
      - fill wait bound
 
-All eleven failed as required.
+All eleven failed as required at commit 5d5ec79 (``make -f model/model.mk
+model-mutants``, one thread a run).
 
 Counterexamples
 ---------------

@@ -92,3 +92,56 @@ foreach inst [[block] getInsts] {
   incr moved
 }
 puts "top places: $moved synchronizer first stages beside their second stages"
+
+# clock gates at the middle of their registers
+# Global placement drew the sequencer's layer gate into the east channel while most of its registers lay west of the
+# bank, and the gated tree then ran round the bank: those registers were clocked 344 ps behind the gate, and setup at
+# u_tile3/layer_wgt_half read -766.7 ps after global routing. Each gate goes to its registers' centre, or just past
+# the nearest edge of a partition that covers that point.
+set partition_boxes {}
+foreach inst [[block] getInsts] {
+  if {[[$inst getMaster] getName] in $partitions} {
+    set box [$inst getBBox]
+    lappend partition_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+set gates 0
+foreach inst [[block] getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set net [[$inst findITerm GCLK] getNet]
+  if {$net eq "NULL"} {
+    continue
+  }
+  set sum_x 0.0
+  set sum_y 0.0
+  set count 0
+  foreach term [$net getITerms] {
+    if {[$term isInputSignal]} {
+      lassign [[$term getInst] getLocation] x y
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+      incr count
+    }
+  }
+  if {!$count} {
+    continue
+  }
+  set x [expr {round($sum_x / $count)}]
+  set y [expr {round($sum_y / $count)}]
+  foreach box $partition_boxes {
+    lassign $box x0 y0 x1 y1
+    if {$x > $x0 && $x < $x1 && $y > $y0 && $y < $y1} {
+      set step [dbu 1.0]
+      set choices [list [list [expr {$x - $x0}] [expr {$x0 - $step - [[$inst getMaster] getWidth]}] $y] \
+        [list [expr {$x1 - $x}] [expr {$x1 + $step}] $y] [list [expr {$y - $y0}] $x [expr {$y0 - $step - [[$inst getMaster] getHeight]}]] \
+        [list [expr {$y1 - $y}] $x [expr {$y1 + $step}]]]
+      lassign [lrange [lindex [lsort -integer -index 0 $choices] 0] 1 2] x y
+    }
+  }
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  incr gates
+}
+puts "top places: $gates clock gates at their registers' centre"

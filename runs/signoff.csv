@@ -20,7 +20,7 @@ dce_tile,excepted_endpoints,0
 dce_tile,exceptions,2
 dce_tile,hold_slack_ns,0.00389
 dce_tile,period_ns,1
-dce_tile,power_mw,33.9713
+dce_tile,power_mw,33.9715
 dce_tile,setup_slack_ns,0.030025
 dce_tile,synth_cells,23954
 dce_tile,timed_endpoints,13876

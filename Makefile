@@ -92,8 +92,9 @@ signoff-levels: signoff-dce_tile signoff-dce_bank signoff-hadar_dce
 .PHONY: signoff-dce_tile signoff-dce_bank signoff-hadar_dce
 
 signoff-own:
-	@failed=0; for target in flat-SS flat-FF clock-tile clock-bank clock-top final-check-tile final-check-bank \
-	    final-check-top scan-tile scan-bank scan-top four-state ir-share; do \
+	@failed=0; for target in flat-SS flat-FF interface-SS interface-FF scan-ports scan-ports-faults clock-tile \
+	    clock-bank clock-top final-check-tile final-check-bank final-check-top scan-tile scan-bank scan-top four-state \
+	    ir-share; do \
 	  $(MAKE) --no-print-directory $$target > build/own-$$target.log 2>&1 && echo "$$target: pass" || \
 	    { echo "$$target: FAIL"; failed=1; }; \
 	done; exit $$failed

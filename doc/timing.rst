@@ -273,11 +273,14 @@ registers spread from 305 to 786 ps (runs/top_clock_tree.rst).
   brought to the latest of them by LVT delay buffers ahead of the tap. Three
   rounds measure at SS, the first assuming 25 ps a buffer.
 
-One register is clocked early on purpose: the core reset synchronizer's last
-stage, 100 ps ahead of the others at SS. It drives every partition's rst_n,
-the farthest tiles' pins lie about 300 um from it along the channels, and a
-partition's view leaves its reset 300 ps outside; on the common tree,
-u_tile0/rst_n missed setup by 78.9 ps at SS.
+One register is clocked early on purpose: the top's own copy of the core
+reset, 100 ps ahead of the others at SS. It opens clock gates across the
+channels, whose clock pins lie about 150 ps ahead of the registers on the
+tree. It stands beside the synchronizer near the clock root
+(flow/top_places.tcl), since only a tap near the root can lead the others:
+drawn to the north channel, its tap set the latest target of the balance and
+every tap came out 120 ps later. Each partition's rst_n comes from a copy of
+its own beside the pin, on the common tree.
 
 Once the tree is built the SDC is read again, so that every port budget
 counts from the built tree's mean arrival. In a partition, the registers on
@@ -454,18 +457,28 @@ from the pin to the register less the clock delay from the clock pin to it,
 plus the setup time, the worst over the pin's endpoints. A hold constraint is
 the reverse. The output arcs move by the derated arrival less the plain one.
 The clock tree paths scale as a register's clock arrival does. The slow and
-typical views are written for a 100 ps edge at every input, and every input
-pin of every view carries max_transition 100 ps, which bounds what the top
-may deliver there. The top's repair and sign-off both read that limit, since
-an SDC cannot name a pin of a macro. The fast view keeps an ideal edge,
-which gives the earliest data inside and so the least hold slack.
+typical views are written for a 150 ps edge at every input, and the fast
+view keeps an ideal edge, which gives the earliest data inside and so the
+least hold slack.
+
+The top must not deliver a slower edge than 150 ps at any partition input.
+An SDC cannot name a pin of a macro, and a max_transition written into the
+views binds global placement, which reads it against its early estimates:
+with a bound of 100 ps it added 1,023 buffers, and the top's global route
+then overflowed (runs/closure.rst). The bound is therefore applied where it
+costs only the nets over it: the top's 14_fix stage sets a max transition of
+150 ps on the whole top before its slew repair, and make interface-SS fails
+when any partition input of the routed top sees a slower edge (the scan
+inputs, timed only in the shift mode at 10 ns, are left out). On the third
+pass's top the check fails, with three pins at 155.7 to 162.3 ps.
 
 make interface-SS and make interface-FF read the routed top through the
 views and flat, pin by pin, for the 20 worst partition pins of each reading
-(flow/interface_views.tcl and flow/flat_timing.tcl). The views now read
-below flat timing at every pin listed, by 2.5 to 28.8 ps on setup at SS and
-by 2.8 to 3.8 ps on hold at FF on the layouts of 2fa3ae3, so the top's
-sign-off is conservative at the partitions' edges. The margin comes from
-the 100 ps edge, which is slower than most pins see, from output arcs taken
+(flow/interface_views.tcl and flow/flat_timing.tcl). Read with views written
+for a 100 ps edge, the third pass's top gave views below flat timing at
+every pin listed, by 2.5 to 28.8 ps on setup at SS and by 2.8 to 3.8 ps on
+hold at FF, so the top's sign-off is conservative at the partitions' edges.
+The figures on the closure's top are in runs/closure.rst. The margin comes from
+the edge the views are written for, which is slower than most pins see, from output arcs taken
 at a lumped load where flat timing sees the routed wire, and from the
 clock's common path, which flat timing credits and a view cannot.

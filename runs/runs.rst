@@ -191,3 +191,63 @@ recorded run are also in signoff.csv.
      - 0 (router); deck passes
      - 351.864 x 234.360
      - clean_signoff.rst
+   * - outline goals (RTL 2fa3ae3, limits with die_area_um2)
+     - dce_tile
+     - GDS, SIGNOFF PASS (28 checks)
+     - +30.0
+     - 0
+     - +3.9 ps
+     - 0
+     - 0 (router); deck passes
+     - 89.208 x 100.440
+     - closure.rst
+   * - outline goals (RTL 2fa3ae3, limits with die_area_um2)
+     - dce_bank
+     - GDS, SIGNOFF PASS (28 checks)
+     - +22.8
+     - 0
+     - +4.8 ps
+     - 0
+     - 0 (router); deck passes
+     - 150.984 x 212.760
+     - closure.rst
+   * - closure run 6 (reset copies, views at 100 ps with a pin limit)
+     - hadar_dce
+     - global route, GRT-0116
+     - not reached
+     - not reached
+     - -74.4 ps placed, after 6,658 hold buffers
+     - 138
+     - not run
+     - 351.864 x 234.360
+     - closure.rst
+   * - closure run 8 (synchronizer stages placed, 150 ps)
+     - hadar_dce
+     - global route, GRT-0116 (stale global placement)
+     - not reached
+     - not reached
+     - placed, not recorded
+     - 133
+     - not run
+     - 351.864 x 234.360
+     - closure.rst
+   * - closure run 10 (every top stage on the views)
+     - hadar_dce
+     - global route, stopped
+     - -766.7 (global route estimate)
+     - not recorded
+     - +9.45 ps placed
+     - 0
+     - not run
+     - 351.864 x 234.360
+     - closure.rst
+   * - closure run 11 (clock gates at their registers)
+     - hadar_dce
+     - global route repair, GRT-0228
+     - -345.9 (global route estimate)
+     - -7,139 (end TNS)
+     - +3.4 ps placed
+     - not recorded
+     - not run
+     - 351.864 x 234.360
+     - closure.rst

@@ -1,0 +1,177 @@
+Closure of the base revision, first pass
+========================================
+
+The third pass (RTL 2fa3ae3) ended in SIGNOFF PASS at every level, but flat
+timing at SS failed across partitions by 32.0 ps on the top's scan_in[0]
+into u_tile0's first chain register and by 20.1 ps from the core reset
+through u_tile0/rst_n to the tile's weight clock gate enable. The top's
+sign-off, reading the tile through its timing view, found +3.8 and +30.1 ps
+on the same paths. This pass fixed the views and both causes, re-signed the
+partitions against the outline goals, and rebuilt the top five times. None
+of the top's rebuilds reached detailed routing, so the top at this RTL is
+not signed off.
+
+Views
+-----
+
+write_timing_model sets the SDC's derates aside while it measures (OpenSTA,
+MakeTimingModel, the SDC it saves and restores), and it measured every input
+for an ideal edge. flow/views.tcl now measures every input constraint and
+output arc again with the derates, by the model's own margin formula, and
+writes the slow and typical views for a 150 ps edge. On the tile's
+layer_wgt_half the setup constraint went from -50.6 to +8.0 ps.
+
+The last 11 ps on scan_in[0] were the edge. Read on the third pass's routed
+top under its old functional SDC, with tile views that carry the derates and
+were written for three edges, the two paths bracket flat timing:
+
+.. list-table::
+   :header-rows: 1
+
+   * - path at SS
+     - view, ideal edge
+     - view, 40 ps
+     - view, 100 ps
+     - flat
+   * - scan_in[0] through u_tile0/scan_in[0]
+     - -12.5 ps
+     - -27.7 ps
+     - -43.1 ps
+     - -32.0 ps
+   * - core reset through u_tile0/rst_n
+     - +8.9 ps
+     - -5.9 ps
+     - -22.6 ps
+     - -20.1 ps
+
+The derates alone move scan_in[0] by 16.3 ps, as the earlier estimate had
+it, and the edge by 15.2 ps at 40 ps and 30.6 ps at 100 ps. Flat timing
+lies where an edge of about 55 ps would put it on scan_in[0] and about 92 ps
+on the reset, so the earlier estimate, which took 110 ps for every pin, put
+the scan input's edge too slow. The load of the tile's input wire is in the
+view as the pin's capacitance (0.955 fF on scan_in[0]) and needed no term
+of its own. The routed third-pass top delivers up to 162.3 ps at a
+functional partition input and 204.4 ps at a scan input (u_tile2/scan_in[1]).
+
+Read pin by pin with views at a 100 ps edge (make interface-SS and
+interface-FF on the third pass's top), the views gave less slack than flat
+timing at all 40 pins listed at SS, by 2.5 to 28.8 ps, and at all 20 at FF,
+by 2.8 to 3.8 ps, so sign-off through them is conservative.
+
+Causes fixed
+------------
+
+* Core reset. The synchronizer's output crossed the engine in 390 ps of
+  wire and buffers (674.5 to 1065.5 ps in the flat path), and the tile's own
+  341 ps then brought it to the clock gate. The tile's 300 ps budget outside
+  is right for a reset that leaves a register beside the partition, so the
+  distribution was wrong, not the budget. The top now has a registered copy
+  of the synchronized reset for its own logic and one beside each
+  partition's rst_n (CL-1), and the core reset acts from the fourth
+  clk_core edge. The top bench passes 15 of 15 items with the reset model
+  moved to the fourth edge.
+* scan_in[0]. The path is not functional: the func mode holds scan_en at 0,
+  and every scan_in bit reaches only an SI pin through buffers. The
+  functional SDC has a false path from scan_in, with that reason, and make
+  scan-ports checks the three facts on the routed netlists. On the third
+  pass's netlists it passes (20,937 scan flops, 13 chain inputs, 21,184
+  pins behind scan_en) and it fails on a data pin moved onto a chain input
+  and on an SE pin cut off.
+* rtl check. The four registers that synthesis folded to constants are
+  assigned in the RTL (CL-2), so the [[retimed]] entry is gone. Not yet
+  judged by sign-off.
+
+Partitions
+----------
+
+Neither partition's RTL or layout changed. Signed off again with the outline
+goals (signoff run --record -j 4), both pass with their earlier figures:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - verdict
+     - die area
+     - setup at SS
+     - hold at FF
+   * - dce_tile
+     - SIGNOFF PASS, 28 checks
+     - 8,960.1 um2 (goal 9,000)
+     - +30.0 ps
+     - +3.9 ps
+   * - dce_bank
+     - SIGNOFF PASS, 28 checks
+     - 32,123 um2 (goal 32,200)
+     - +22.8 ps
+     - +4.8 ps
+
+Rebuilds of the top
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - change
+     - where it ended
+     - cause found
+   * - 6
+     - reset copies, views with a 100 ps edge and pin limit
+     - global route, overflow 138 (GRT-0116); hold -74.4 ps after 6,658
+       hold buffers
+     - the status synchronizer's first stages drawn 190 um north, so
+       clk_cfg's free registers reached 574 ps against 178 ps behind the
+       shadow gates; the views' pin limit added 1,023 buffers in global
+       placement
+   * - 7
+     - synchronizer first stages beside their second stages, 150 ps edge
+     - 6_stitch, stopped by its own check (no second stage found through
+       the placer's buffers)
+     - the script followed only one level of buffers
+   * - 8
+     - the same, fixed
+     - global route, overflow 133
+     - 5_global_place from run 6 reused: its signature did not hold the
+       views
+   * - 9
+     - views without a pin limit, the top's reset copy beside the
+       synchronizer
+     - stopped during global route, on the same stale placement
+     - as run 8
+   * - 10
+     - every top stage depends on the views; hold patch sized to the miss
+     - stopped in global route at -766.7 ps (u_tile3/layer_wgt_half)
+     - the sequencer's layer gate stood in the east channel while its
+       registers lay west of the bank, which clocked them 344 ps behind the
+       gate
+   * - 11
+     - clock gates at their registers' centre
+     - global route stopped with GRT-0228 during repair, at -345.9 ps on
+       u_tile3/layer_wgt_half; the descriptor gates' enables -110.9 ps
+       after the tree
+     - gate groups split across the bank: moving a gate to its registers
+       lengthens its enable path, leaving it lengthens the gated tree
+
+Runs 6 to 9 also found the views' max_transition binding global placement,
+which is why the 150 ps bound is now held by 14_fix and the interface check
+instead.
+
+The same flow and RTL with the third pass's views (no derates, ideal edge)
+ended the global route stage at -12.9 ps, with the first global route at
+-358.6 ps repaired in three rounds, as the third pass had done (a scratch run
+at 6 threads, not recorded). The 150 ps edge and the derates raise every
+partition input's setup constraint by about 40 to 60 ps, and the top's long
+paths to the tiles behind gated trees no longer fit. The next pass has to
+either write the views for a smaller edge that the top then holds (the
+flat readings correspond to 55 to 92 ps), or give the layer and descriptor
+fields a register stage beside the tiles, and place each gate group on one
+side of the bank.
+
+Not run
+-------
+
+The top at this RTL was not routed, so sign-off, flat timing, the interface
+table at its own layout and the scan shift simulation of its netlist were
+not run on it. The rtl check of CL-2 and the top bench's gate-level runs
+wait for that layout.

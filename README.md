@@ -7,25 +7,32 @@ eight activation banks. Four tiles of 32 multipliers give a peak of 128 MACs
 a cycle. The engine is a top (`hadar_dce`), a bank partition (`dce_bank`)
 and a tile partition (`dce_tile`) placed four times.
 
-![hadar_dce routed, third pass](runs/hadar_dce_routed.png)
+![the routed engine of the third pass](runs/hadar_dce_engine.png)
 
-The picture is the routed top of the third pass (runs/third_pass.rst), which the clean run rebuilt unchanged:
-the bank in the middle, the four tiles in the corners, and the top's own
-cells and fill in the channels.
+The picture is the routed engine of the third pass (RTL 2fa3ae3,
+runs/third_pass.rst), drawn from the top's GDS with each partition's layout
+in place by `make picture-engine`: the bank's eight SRAMs in blue in the
+middle, each tile's RAM (red) and register files (purple) at the outer edge,
+the partitions' wiring in pale blue and the top's in amber in the channels.
 
 ## Targets and results
 
-The tile's figures come from the first full pass (runs/full_pass.rst), the
-bank's from the second (runs/second_pass.rst) and the top's from the third
-(runs/third_pass.rst): RTL 2fa3ae3, each level through the flow stages of
-make to GDS, judged by `signoff run --record` with extracted parasitics at
-SS, TT and FF in both modes. All three levels are signed off: dce_tile, dce_bank and hadar_dce each end in SIGNOFF PASS. One `make -j 3 signoff` from a clean checkout of commit 3731261 built every level again to the same layouts and signed each off again (runs/clean_signoff.rst). Flat timing at SS (an own check) is still open.
+The figures come from the layouts of RTL 2fa3ae3: the tile's first full pass
+(runs/full_pass.rst), the bank's second pass (runs/second_pass.rst) and the
+top's third pass (runs/third_pass.rst), each level through the flow stages
+of make to GDS and judged by `signoff run --record` with extracted
+parasitics at SS, TT and FF in both modes. At those layouts every level ended
+in SIGNOFF PASS, and one `make -j 3 signoff` from a clean checkout of commit
+3731261 rebuilt them equal (runs/clean_signoff.rst). Since then the top's RTL
+has changed twice (doc/design_review.rst, CL-1 and CL-2) and its layout has
+not been rebuilt to GDS (runs/closure.rst), so at this commit the tile and the
+bank are signed off, again with the outline goals, and the top is not.
 
 | target | required | measured | run |
 |---|---|---|---|
 | clk_core at SS, tile | 1.0 GHz, WNS >= 0 | +30.0 ps, TNS 0 (sign-off) | runs/full_pass.rst |
 | clk_core at SS, bank | 1.0 GHz, WNS >= 0 | +22.8 ps, TNS 0 (sign-off) | runs/second_pass.rst |
-| clk_core at SS, top | 1.0 GHz, WNS >= 0 | +2.4 ps, TNS 0 (sign-off, with the partitions' views); flat -32.0 ps across partitions (pending) | runs/third_pass.rst |
+| clk_core at SS, top | 1.0 GHz, WNS >= 0 | third pass: +2.4 ps, TNS 0 (sign-off, with the partitions' views of then); flat -32.0 ps across partitions; at this RTL not routed (pending) | runs/third_pass.rst, runs/closure.rst |
 | hold at FF | no violation | tile +3.9 ps, bank +4.8 ps, top +4.6 ps (sign-off); flat +4.2 ps | runs/third_pass.rst |
 | loop slack at SS, plain form | recorded | +25.5 ps generators, +26.6 ps bank address (placed) | runs/plain_loop.rst |
 | loop slack at SS, restructured | at least 100 ps | routed +119.3 ps generators, +239.0 ps bank address | runs/second_pass.rst |
@@ -40,10 +47,23 @@ SS, TT and FF in both modes. All three levels are signed off: dce_tile, dce_bank
 | DRC, LVS, router | clean | tile and bank: 0 router violations, DRC and LVS pass; top: 0 router violations, DRC passes (the deck on 173 of 864 windows; 88,455 markers in 15 rules that stock blocks break too, not judged) and LVS passes (wires traced to the cells' pins; ASAP7 has no LVS deck) | runs/third_pass.rst |
 | clock slew, port skew | 60 ps at TT, 50 ps | tile 33.9 / 19.6 ps; bank 40.3 / 40.3 ps; top: sign-off's clocks check passes | runs/third_pass.rst |
 | scan chains | every chain shifts | tile 2 x 1,666 and bank 2 x 1,707 pass on the routed netlists; top 13 chains, 20,937 scan flops across the hierarchy | tests/scan |
-| cells (synthesis) | tile 24,000, bank 19,000, top 11,000 | tile 23,954, bank 22,799, top 14,117 | runs/signoff.csv, runs/first_placement.rst |
+| die area (goal from RTL freeze) | tile 9,000, bank 32,200, engine 82,500 um2 | tile 8,960.1 and bank 32,123 um2 (sign-off, goals pass); engine 82,463 um2 (third pass) | runs/closure.rst |
+| cells | about 126,000 placed (tile 24,000, bank 19,000, top 11,000) | synthesized: tile 23,954, bank 22,799, top 14,117 (14,209 at this RTL); placed: tile 26,697, bank 25,504, top 22,376, engine 154,668; logic cells, engine 125,799 | make cells-LEVEL, doc/spec.rst (Size) |
+| CI | about 20 minutes | 922 s on a fresh clone of c14e5ce with the machine busy with a layout run | .ci/run |
 
 The macros have typical timing views only, so every figure on a path
 through an SRAM is an estimate (doc/timing.rst gives the derates).
+
+The engine as placed holds 154,668 standard cells against the estimate of
+about 126,000. Sign-off's logic-cell count, which leaves out the flow's hold
+buffers, repeaters, clock cells and ties, is 125,799. The tile meets its
+estimate. The bank (22,799 synthesized against 19,000) and the top (14,117
+against 11,000) need more for their 128-bit crossbar and fill queue and
+their result FIFOs, and their planned sizes in doc/spec.rst (Size) are the
+synthesized counts. The cells figure in each locked limits file is a ceiling
+at twice the estimate, since synthesis settings alone can move a count by
+half, and sign-off's size check allows 1.5 times the synthesized count; the
+estimates themselves are judged in this table.
 
 ## Building
 
@@ -54,17 +74,21 @@ OpenROAD flow scripts install it (`$FLOW_HOME/platforms/asap7`).
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: model tests, bench, coverage and mutants of every level, the bank flow check, the early constraint checks and the floorplan check |
+| `make ci` | the test command: model tests, bench, coverage and mutants of every level, the bank flow check, the early constraint checks and the floorplan check, in three lanes side by side (10 threads) |
 | `make -j 3 signoff` | every level from its sources to GDS (8 threads a stage), `signoff run --record` on each as soon as it is built, then the project's own checks (hours; `SIGNOFF_CORES` sets the partitions' sign-off cores, 8 by default, and `SIGNOFF_CORES_TOP` the top's, 13) |
 | `make top-place` | every level through synthesis and scan-stitched detailed placement |
-| `make tile-gds bank-gds`, `make tile-views bank-views` | a partition through the tree, hold repair, routing, the routed hold stage, fill and GDS; its abstract and one timing view a corner |
+| `make tile-gds bank-gds`, `make tile-views bank-views` | a partition through the tree, hold repair, routing, the routed hold stage, fill and GDS; its abstract and one timing view a corner, with the derates and a 150 ps input edge |
 | `make top-gds`, `make top-fix` | the top through the same stages from the partitions' views, then its ECO on the routed block (14_fix), fill and GDS |
 | `make tile-report bank-report top-report` | placed timing, congestion and a layout picture |
+| `make picture-engine` | the routed engine drawn from the merged layouts (runs/hadar_dce_engine.png) |
 | `make bank-loop LOOP_STAGE=final` | the arbitration loop report (placed by default) |
 | `make scan-tile scan-bank scan-top`, `make scan-tile-faults` | the scan shift simulation of every chain of a routed netlist, and its bad inputs |
-| `make flat-SS flat-FF`, `make clock-LEVEL`, `make memory-LEVEL`, `make final-check-LEVEL` | flat timing across the hierarchy, clock insertion, the SRAM stages, and the SLVT, outline and M7 targets |
+| `make scan-ports`, `make scan-ports-faults` | the facts behind the functional false path from scan_in, on the routed netlists, and two bad inputs |
+| `make flat-SS flat-FF`, `make interface-SS interface-FF` | flat timing across the hierarchy; the 20 worst partition pins read through the views and flat, and the edge at every partition input |
+| `make clock-LEVEL`, `make memory-LEVEL`, `make final-check-LEVEL`, `make cells-LEVEL` | clock insertion, the SRAM stages, the SLVT, outline and M7 targets, and the placed cells by kind |
 | `make four-state` | the four-state Icarus run after reset |
-| `make model` | the Murphi models of the bank arbitration (outside CI) |
+| `make model` | the Murphi models of the bank arbitration (outside CI, about 20 minutes) |
+| `make eco-rtl eco-tb eco-function eco-synth` | the functional ECO's patched RTL and bench under build/eco, its bench, coverage and mutants, and its added cells (eco/README.md) |
 
 `build/` holds every generated file. A flow stage runs again when the
 content of its inputs changes, not their dates, so a new checkout reuses a
@@ -73,34 +97,34 @@ signoff/pending lists what is still open.
 
 ## Documents
 
-- doc/spec.rst: the specification and plan (mapping, schedule, loop, latency, partitions, clocks, resets)
-- doc/interface.rst: ports, registers, streams and the outcome when requests meet
+- doc/spec.rst: the specification and plan (mapping, schedule, loop, latency, partitions, clocks, resets, sizes, the ECO revision)
+- doc/interface.rst: ports, registers, streams and the outcome when requests meet, in both revisions
 - doc/design_review.rst: the review findings, fixes and the tests that cover them
 - doc/model_check.rst: the protocol models and their results
 - doc/verification.rst: the testbench runs
-- doc/timing.rst, doc/floorplan.rst: constraints, budgets, derates, outlines and power grid
+- doc/timing.rst, doc/floorplan.rst: constraints, budgets, derates, views, outlines and power grid
+- eco/README.md: the functional ECO's patches, bench and runs
+- runs/runs.rst and the records beside it, runs/closure.rst the latest
 
-## Status (figures: RTL 2fa3ae3; flow 54528f2 for the tile, 4c4492b for the bank, ccf3041 for the top; all three built again equal and signed off by make signoff at commit 3731261)
+## Status (figures: RTL 2fa3ae3 for the layouts; flow 54528f2 for the tile, 4c4492b for the bank, ccf3041 for the top; the partitions signed off again at commit c14e5ce; this commit's RTL differs in the top only)
 
-RTL freeze: the RTL of commit 2fa3ae3 is frozen (doc/spec.rst, "RTL
-freeze"); a later change to rtl/ names the report, review finding or
-failing test that calls for it.
+RTL freeze: declared at commit 2fa3ae3; two changes followed, each for a
+report on the routed engine (doc/spec.rst, "RTL freeze").
 
 Closed:
 - the specification, interface manual, review table, Murphi models and the reference model;
-- the full-size RTL of all three levels; the top bench's eleven runs and the bank bench's twelve pass, and all three levels pass their mutant and coverage bars (bank 30 of 30, top 27 of 30, tile 26 of 30; lines and branches 99.8% or more);
-- dce_tile routed to GDS and signed off (SIGNOFF PASS): setup +30.0 ps, hold +3.9 ps;
-- dce_bank routed to GDS and signed off (SIGNOFF PASS, 27 checks): setup +22.8 ps, hold +4.8 ps, port skew 40.3 ps after the port balance of its tree (flow/port_balance.tcl);
-- hadar_dce routed to GDS and signed off (SIGNOFF PASS, 29 checks, runs/third_pass.rst): setup +2.4 ps, hold +4.6 ps, clocks, electrical, crossings, rtl, DRC and LVS pass; IR 0.79%, and the IR share (worst partition plus top) 1.55% against 3.0%;
-- the arbitration loop keeps 119.3 ps at the generators and 239.0 ps at the bank address registers after routing (DR-6);
-- the scan shift simulation passes on all three routed levels (the top's 13 chains through the partitions' netlists), and fails on each of its bad inputs; the four-state run passes;
-- flat timing at FF passes (hold +4.2 ps, +11.0 ps across partitions);
-- `make -j 3 signoff` from a clean checkout of commit 3731261 ran every level to GDS and every check in every mode: each level came out byte-equal to the layouts above (GDS equal by strmcmp, SPEF but for its date), all three sign-off runs ended in SIGNOFF PASS with the same figures, and every own check passed but flat timing at SS (5 h 46 min) (runs/clean_signoff.rst);
+- the full-size RTL of all three levels; the top bench's eleven runs pass at this RTL (15 of 15 items) and drive every input from the interface, not from a class; the bank bench's twelve runs pass; all three levels pass their bench, coverage and mutant checks at this RTL (CI on c14e5ce; at 2fa3ae3 the mutant scores were bank 30 of 30, top 27 of 30, tile 26 of 30);
+- dce_tile and dce_bank routed to GDS and signed off again with the outline goals (SIGNOFF PASS, 28 checks each): tile setup +30.0 ps, hold +3.9 ps, 8,960.1 um2; bank setup +22.8 ps, hold +4.8 ps, 32,123 um2;
+- the partitions' timing views carry the SDC's derates and a 150 ps input edge; on the third pass's top they read every listed partition pin more pessimistically than flat timing (2.5 to 28.8 ps at SS, 2.8 to 3.8 ps at FF, at a 100 ps edge);
+- the last 11 ps of the flat-versus-view gap on scan_in[0] are explained: they were the input edge, which the top delivers faster there than the 110 ps assumed (runs/closure.rst);
+- the core reset's distribution (a registered copy beside each partition) and the functional false path from scan_in, with make scan-ports passing on the third pass's netlists and failing on its two bad inputs;
+- the read and fill waits are settled by the models (doc/model_check.rst): the base revision's fill wait has no bound during tap sweeps, the ECO revision's is 4; the read wait has a bound of one refusal with two generators only (see Open);
+- CI on a fresh clone in 922 s, every check kept (lanes side by side);
+- the ECO's RTL and bench patches (eco/), its specification in doc/spec.rst and doc/interface.rst, the reference model's option, and its bench, coverage and mutants on the bank (eco/README.md).
 
 Open (signoff/pending has each with its figure):
-- flat timing at SS: -32.0 ps across partitions, on the top's scan_in[0] into u_tile0's first chain register and -20.1 ps on the core reset into u_tile0's weight clock gate enable, paths that the top's sign-off with the tile's views reads as met. The views are optimistic at partition inputs: their constraints are written for an ideal edge at the pin while the top delivers 90 to 110 ps, and write_timing_model leaves out the derates (`make probe-view-slew`, doc/timing.rst, Views and flat timing);
-- the locked limits give planned sizes of 48,000 (tile), 38,000 (bank) and 22,000 (top) cells, twice the requirements' estimates of 24,000, 19,000 and 11,000;
-- the top bench's gate-level runs (sign-off's gatesim) need the top's built netlists and have not been repeated with the interface drives of fbb9580; on the RTL its runs, coverage and mutant scores are unchanged (`signoff run signoff/hadar_dce.toml --only lock,design,bench,coverage,mutants`);
-- the top's rtl check rests 16 of 14,162 compare points on random cycles behind its [[retimed]] entry, and 6 of them (u_bank/round_class[5] and [11], res_tlast, u_result.queue_count among them) never changed in those cycles, so sign-off compared them only at their start states.
-
-Found and fixed in the third pass: the top's reset-to-clock-gate setup (hold repair at FF alone on the routed block; the routed stage now reads SS too), its clock slew (leaves cut at 40 um), its data slew on long channel wires (repeaters on wires over 100 um), its last hold and setup misses (the 14_fix ECO, which routes only what it changes), and its rtl check ([[retimed]] for the registers that synthesis folds to constants).
+- the top at this RTL: five rebuilds ended in or before global routing (runs/closure.rst). The honest views raise every partition input's setup constraint by about 40 to 60 ps, and the top's paths to the tiles behind the sequencer's layer and descriptor gates, whose registers lie on both sides of the bank, no longer fit (-345.9 ps at u_tile3/layer_wgt_half after global routing). So flat timing, the interface table at the top's own layout, the top's sign-off, its rtl check without [[retimed]] and its gate-level runs are not yet run at this RTL;
+- the read wait has no bound with three or more generators in either revision, nor with the ECO's fill wins: a generator whose stall bit is high between its presentations can lose every time (doc/spec.rst, Read wait). This is a starvation fault of the arbiter; whether result collection can stall a generator in that pattern is not known;
+- the top's hold buffers: 4,807 on the third pass's top, most on scan hops between registers on different clock taps, where the 5% derates act on the unshared tree, and on stream inputs with a zero minimum delay (doc/spec.rst, Size). Ordering the chains by tap or a deeper common trunk would remove an estimated 1,300, not yet built;
+- the ECO's synthesis adds 10 flops, 52 logic gates and 26 buffers to the arbiter: the logic gates stay under the requirement's 60, the gates with the buffers (78) do not (make eco-synth, eco/README.md); its physical stage on the routed bank, its sign-off and the hand-off views are not built yet;
+- the top's GDS holds each standard cell's shapes two or three times, since the merge keeps the platform's and both partitions' copies of each cell.

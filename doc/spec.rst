@@ -696,7 +696,60 @@ TILE_OUTPUTS in the RTL package sets the output channels a tile computes. It
 is planned at 2 and accepted at 1 or 2, 64 MACs a cycle each over the four
 tiles. At 1 the peak is 64 MACs a cycle and the sustained target cannot be
 met, so 2 is the only setting that meets the requirements, and only 2 is
-built and tested. The cell counts of the first synthesis are in runs/.
+built and tested.
+
+The plan estimated 24,000 cells for the tile, 19,000 for the bank and 11,000
+for the top, about 126,000 for the engine as placed. The tile's estimate
+holds (23,954 synthesized). The bank and the top need more, and their
+planned sizes are the synthesized counts below, since the function cannot
+lose them. The bank's crossbar (6,388 cells, four 128-bit selects from
+eight banks) and fill writer (5,831 cells, an eight-entry 128-bit write
+queue) hold more than half of it. The top's result collection holds 8,203
+cells, since its four 32-entry FIFOs of 16 bits take 2,048 flops with a
+clock gate for each entry and each tile's 32-to-1 read select takes most of
+the rest. The module counts come from a synthesis that keeps the hierarchy,
+within 2.1% of the flat counts.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - plan estimate
+     - planned size
+     - synthesized
+     - placed
+   * - dce_tile
+     - 24,000
+     - 24,000
+     - 23,954
+     - 26,697
+   * - dce_bank
+     - 19,000
+     - 23,000
+     - 22,799
+     - 25,504
+   * - hadar_dce
+     - 11,000
+     - 14,500
+     - 14,117
+     - 22,376
+   * - engine
+     - 126,000
+     - 133,500
+     - 132,732
+     - 154,668
+
+The counts are those of the layouts of RTL 2fa3ae3; at the RTL of CL-1 and
+CL-2 the top synthesizes to 14,209 cells. The engine counts take the tile
+four times. The placed counts are sign-off's placed_cells (every standard
+cell but taps and fill) on the routed layouts, and make cells-LEVEL gives
+them by kind (flow/cell_breakdown.tcl). Placement adds hold buffers,
+repeaters and the clock trees, about 11% in each partition and 58% in the
+top, where most of its 4,807 hold buffers sit on scan hops between registers
+on different clock taps, whose 5% derates act on the unshared part of the
+tree, and on the stream inputs, whose minimum delay outside is zero. The locked limits hold each level
+under twice its estimate, which leaves room for the half by which synthesis
+settings alone can move a count.
 
 RTL freeze
 ----------

@@ -157,10 +157,14 @@ Runs 6 to 9 also found the views' max_transition binding global placement,
 which is why the 150 ps bound is now held by 14_fix and the interface check
 instead.
 
-The same flow and RTL with the third pass's views (no derates, ideal edge)
-ended the global route stage at -12.9 ps, with the first global route at
--358.6 ps repaired in three rounds, as the third pass had done (a scratch run
-at 6 threads, not recorded). The 150 ps edge and the derates raise every
+Two scratch runs of the same flow and RTL to global routing, outside make,
+show the views' share. With the third pass's views (no derates, ideal edge,
+6 threads) the first global route read -358.6 ps and the stage's three
+repair rounds ended at -12.9 ps, as the third pass had done. With views
+that carry the derates at a 100 ps edge (8 threads), setup read -127.6 ps
+after the hold stage against +11.5 ps, the first global route read
+-250.0 ps, and the repair stopped with GRT-0229 at -316.2 ps, again on
+u_tile3/layer_wgt_half. The 150 ps edge and the derates raise every
 partition input's setup constraint by about 40 to 60 ps, and the top's long
 paths to the tiles behind gated trees no longer fit. The next pass has to
 either write the views for a smaller edge that the top then holds (the

@@ -164,13 +164,19 @@ repair rounds ended at -12.9 ps, as the third pass had done. With views
 that carry the derates at a 100 ps edge (8 threads), setup read -127.6 ps
 after the hold stage against +11.5 ps, the first global route read
 -250.0 ps, and the repair stopped with GRT-0229 at -316.2 ps, again on
-u_tile3/layer_wgt_half. The 150 ps edge and the derates raise every
+u_tile3/layer_wgt_half. After the hold stage its worst endpoints were
+u_bank/round_extent[5] at -127.6 ps, where the sequencer's slot select
+reaches the bank's round inputs without a register, and the two descriptor
+gates' enables at -62.8 ps. The 150 ps edge and the derates raise every
 partition input's setup constraint by about 40 to 60 ps, and the top's long
 paths to the tiles behind gated trees no longer fit. The next pass has to
-either write the views for a smaller edge that the top then holds (the
-flat readings correspond to 55 to 92 ps), or give the layer and descriptor
-fields a register stage beside the tiles, and place each gate group on one
-side of the bank.
+take these paths apart at the top: a register between the sequencer's slot
+select and the bank's round inputs, the layer fields (layer_wgt_half among
+them) registered for each tile beside it, and each clock gate's registers
+kept on one side of the bank, so that neither its enable nor its gated tree
+crosses the bank. Writing the views for a smaller edge that the top then
+holds (the flat readings correspond to 55 to 92 ps) would recover part of
+the 40 to 60 ps, not all of it.
 
 Not run
 -------

@@ -385,3 +385,79 @@ picture-engine: flow/picture_engine.py
 	  --partition $(bank_DESIGN)=$(PICTURE_BANK_GDS) $(addprefix --macro-lef ,$(FLOW_MACRO_LEFS)) \
 	  --png $(PICTURE_ENGINE_PNG)
 .PHONY: picture-engine
+
+# Functional ECO of the bank on its routed database (13_eco): the patched RTL is synthesized with the arbiter's
+# outputs kept as nets, flow/eco_bank.tcl copies the changed cones in and routes what changes, and flow/final.tcl
+# fills and extracts it as for any partition. Every OpenROAD run of the ECO takes 4 threads.
+ECO_DIR := $(FLOW_BUILD)/eco
+ECO_BANK := $(ECO_DIR)/bank
+ECO_VIEWS := $(ECO_DIR)/views
+ECO_THREADS := 4
+ECO_SYNTH_RTL := $(ECO_DIR)/synth_rtl
+eco_env = $(call flow_env,bank) BUILD_DIR=$(ECO_BANK) VIEW_DIR=$(ECO_VIEWS) FLOW_THREADS=$(ECO_THREADS)
+eco_run = $(eco_env) $(OPENROAD) -no_init -no_splash -exit -threads $(ECO_THREADS) -log $(ECO_BANK)/$(1).log flow/$(2).tcl
+
+# The arbiter's outputs are kept so that the patch can meet the base netlist at the arbiter's edge, where the base
+# computes their old functions.
+$(ECO_DIR)/synth/1_synth.v: $(ECO_DIR)/synth/1_synth.v.sig
+	rm -rf $(ECO_SYNTH_RTL) && mkdir -p $(ECO_SYNTH_RTL) $(@D) && cp rtl/*.sv $(ECO_SYNTH_RTL)/
+	patch -d $(ECO_SYNTH_RTL) -p2 --fuzz=0 --batch --forward --no-backup-if-mismatch --reject-file=- < eco/rtl.patch
+	sed -i -E 's/^  logic(.*\b(grant|write_grant|bank_read|bank_write);)/  (* keep *) logic\1/' $(ECO_SYNTH_RTL)/dce_bank.sv
+	test $$(grep -c '(\* keep \*)' $(ECO_SYNTH_RTL)/dce_bank.sv) -eq 4
+	DESIGN=dce_bank OUT=$(@D) PERIOD_PS=1000 LIB_DIR=$(FLOW_LIB) BLACKBOX="" \
+	  RTL="$(patsubst rtl/%,$(ECO_SYNTH_RTL)/%,$(bank_RTL))" nice -n 19 $(YOSYS) -q -l $(@D)/synth.log -c flow/synth.tcl
+$(ECO_DIR)/synth/1_synth.v.sig: eco/rtl.patch flow/synth.tcl $(bank_RTL) $(FLOW_LIBS)
+
+$(ECO_BANK)/13_eco.odb: $(ECO_BANK)/13_eco.odb.sig
+	@mkdir -p $(@D)
+	$(eco_env) ECO_BASE=$(FLOW_BUILD)/bank/13_eco.odb ECO_SYNTH=$(ECO_DIR)/synth/1_synth.v nice -n 19 \
+	  $(OPENROAD) -no_init -no_splash -exit -threads $(ECO_THREADS) -log $(ECO_BANK)/13_eco.log flow/eco_bank.tcl
+$(ECO_BANK)/13_eco.odb.sig: $(FLOW_BUILD)/bank/13_eco.odb $(ECO_DIR)/synth/1_synth.v flow/eco_bank.tcl eco/cone_patch.py \
+    $(FLOW_COMMON)
+
+$(ECO_BANK)/final.odb: $(ECO_BANK)/final.odb.sig
+	nice -n 19 $(call eco_run,final,final)
+$(ECO_BANK)/final.odb.sig: $(ECO_BANK)/13_eco.odb flow/final.tcl $(FLOW_COMMON)
+
+$(ECO_BANK)/final.def $(ECO_BANK)/final.v $(ECO_BANK)/final.spef: $(ECO_BANK)/final.odb
+
+$(ECO_BANK)/final.gds: $(ECO_BANK)/final.gds.sig
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(FLOW_PLATFORM)/KLayout/asap7.lyt \
+	  --output $(ECO_BANK)/klayout.lyt --reference-dir $(ECO_BANK) \
+	  --lef-files $(FLOW_PLATFORM)/lef/asap7_tech_1x_201209.lef $(FLOW_CELL_LEFS) $(FLOW_MACRO_LEFS) \
+	  --map-files $(wildcard $(FLOW_PLATFORM)/*map)
+	GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=dce_bank -rd in_def=$(ECO_BANK)/final.def \
+	  -rd in_files="$(FLOW_CELL_GDS)" -rd seal_file= -rd out_file=$@ -rd tech_file=$(ECO_BANK)/klayout.lyt -rd layer_map= \
+	  -r $(FLOW_HOME)/util/def2stream.py > $(ECO_BANK)/gds.log 2>&1 || { tail -20 $(ECO_BANK)/gds.log; exit 1; }
+	@! grep -n "ERROR" $(ECO_BANK)/gds.log
+$(ECO_BANK)/final.gds.sig: $(ECO_BANK)/final.def
+
+# the ECO bank's views, one corner a session, apart from the base's
+$(ECO_VIEWS)/dce_bank.lef: $(ECO_BANK)/final.odb flow/views.tcl $(FLOW_COMMON)
+	@mkdir -p $(@D)
+	$(eco_env) VIEW_CORNER=abstract nice -n 19 $(OPENROAD) -no_init -no_splash -exit -threads $(ECO_THREADS) \
+	  -log $(ECO_BANK)/views_abstract.log flow/views.tcl
+$(ECO_VIEWS)/dce_bank_%.lib: $(ECO_BANK)/final.odb $(ECO_BANK)/final.spef flow/views.tcl $(FLOW_COMMON) \
+    constraints/dce_bank_flow.sdc
+	@mkdir -p $(@D)
+	$(eco_env) VIEW_CORNER=$* nice -n 19 $(OPENROAD) -no_init -no_splash -exit -threads $(ECO_THREADS) \
+	  -log $(ECO_BANK)/views_$*.log flow/views.tcl
+
+eco-bank: $(ECO_BANK)/final.gds
+eco-views: $(ECO_VIEWS)/dce_bank.lef $(ECO_VIEWS)/dce_bank_slow.lib $(ECO_VIEWS)/dce_bank_typical.lib \
+  $(ECO_VIEWS)/dce_bank_fast.lib
+
+# the arbitration loop and the scan shift on the ECO bank
+eco-loop: $(ECO_BANK)/final.odb flow/loop_report.tcl $(FLOW_COMMON)
+	$(eco_env) LOOP_DB=$(ECO_BANK)/final.odb nice -n 19 $(OPENROAD) -no_init -no_splash -exit -threads $(ECO_THREADS) \
+	  flow/loop_report.tcl
+
+eco-scan: $(ECO_BANK)/final.v $(FLOW_BUILD)/scan_sim/asap7_cells.v tests/scan/scan_check.py tests/scan/netlist.py \
+    tests/scan/scan_tb.sv
+	python3 tests/scan/scan_check.py bank --netlist $(ECO_BANK)/final.v --cells $(FLOW_BUILD)/scan_sim/asap7_cells.v \
+	  --out $(FLOW_BUILD)/scan_sim/eco_bank
+
+eco-signoff: $(ECO_BANK)/final.gds
+	nice -n 19 signoff run signoff/dce_bank_eco.toml -j 4 --out $(FLOW_BUILD)/signoff-eco
+
+.PHONY: eco-bank eco-views eco-loop eco-scan eco-signoff

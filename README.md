@@ -88,7 +88,7 @@ OpenROAD flow scripts install it (`$FLOW_HOME/platforms/asap7`).
 | `make clock-LEVEL`, `make memory-LEVEL`, `make final-check-LEVEL`, `make cells-LEVEL` | clock insertion, the SRAM stages, the SLVT, outline and M7 targets, and the placed cells by kind |
 | `make four-state` | the four-state Icarus run after reset |
 | `make model` | the Murphi models of the bank arbitration (outside CI, about 20 minutes) |
-| `make eco-rtl eco-tb eco-function eco-synth` | the functional ECO's patched RTL and bench under build/eco, its bench, coverage and mutants, and its added cells (eco/README.md) |
+| `make eco-rtl eco-tb eco-function eco-synth`, `make eco-bank` | the functional ECO's patched RTL and bench under build/eco, its bench, coverage and mutants, its added cells, and its stage on the routed bank (eco/README.md) |
 
 `build/` holds every generated file. A flow stage runs again when the
 content of its inputs changes, not their dates, so a new checkout reuses a
@@ -126,5 +126,5 @@ Open (signoff/pending has each with its figure):
 - the top at this RTL: five rebuilds ended in or before global routing (runs/closure.rst). The honest views raise every partition input's setup constraint by about 40 to 60 ps, and the top's paths to the partitions no longer fit: the layer fields behind the sequencer's layer gate, whose registers lie on both sides of the bank (-345.9 ps at u_tile3/layer_wgt_half after global routing), the slot select into the bank's round inputs (-127.6 ps at u_bank/round_extent[5] after the hold stage, views at a 100 ps edge) and the descriptor gates' enables. The next pass registers these paths beside the partitions and keeps each gate group on one side of the bank. So flat timing, the interface table at the top's own layout, the top's sign-off, its rtl check without [[retimed]] and its gate-level runs are not yet run at this RTL;
 - the read wait has no bound with three or more generators in either revision, nor with the ECO's fill wins: a generator whose stall bit is high between its presentations can lose every time (doc/spec.rst, Read wait). This is a starvation fault of the arbiter; whether result collection can stall a generator in that pattern is not known;
 - the top's hold buffers: 4,807 on the third pass's top, most on scan hops between registers on different clock taps, where the 5% derates act on the unshared tree, and on stream inputs with a zero minimum delay (doc/spec.rst, Size). Ordering the chains by tap or a deeper common trunk would remove an estimated 1,300, not yet built;
-- the ECO's synthesis adds 10 flops, 52 logic gates and 26 buffers to the arbiter: the logic gates stay under the requirement's 60, the gates with the buffers (78) do not (make eco-synth, eco/README.md); its physical stage on the routed bank, its sign-off and the hand-off views are not built yet;
+- the ECO's synthesis adds 10 flops, 52 logic gates and 26 buffers to the arbiter: the logic gates stay under the requirement's 60, the gates with the buffers (78) do not (make eco-synth, eco/README.md); its physical stage on the routed bank (make eco-bank, flow/eco_bank.tcl) and its sign-off configuration (signoff/dce_bank_eco.toml with [frozen]) are in the tree, but no run of them is recorded yet, and the ECO engine and the hand-off views are not built;
 - the top's GDS holds each standard cell's shapes two or three times, since the merge keeps the platform's and both partitions' copies of each cell.

@@ -49,7 +49,7 @@ bank are signed off, again with the outline goals, and the top is not.
 | scan chains | every chain shifts | tile 2 x 1,666 and bank 2 x 1,707 pass on the routed netlists; top 13 chains, 20,937 scan flops across the hierarchy | tests/scan |
 | die area (goal from RTL freeze) | tile 9,000, bank 32,200, engine 82,500 um2 | tile 8,960.1 and bank 32,123 um2 (sign-off, goals pass); engine 82,463 um2 (third pass) | runs/closure.rst |
 | cells | about 126,000 placed (tile 24,000, bank 19,000, top 11,000) | synthesized: tile 23,954, bank 22,799, top 14,117 (14,209 at this RTL); placed: tile 26,697, bank 25,504, top 22,376, engine 154,668; logic cells, engine 125,799 | make cells-LEVEL, doc/spec.rst (Size) |
-| CI | about 20 minutes | 922 s on a fresh clone of c14e5ce with the machine busy with a layout run | .ci/run |
+| CI | about 20 minutes | 724 s on a fresh clone of 88e97f9, and 922 s on one of c14e5ce with the machine busy with a layout run | .ci/run |
 
 The macros have typical timing views only, so every figure on a path
 through an SRAM is an estimate (doc/timing.rst gives the derates).
@@ -119,7 +119,7 @@ Closed:
 - the last 11 ps of the flat-versus-view gap on scan_in[0] are explained: they were the input edge, which the top delivers faster there than the 110 ps assumed (runs/closure.rst);
 - the core reset's distribution (a registered copy beside each partition) and the functional false path from scan_in, with make scan-ports passing on the third pass's netlists and failing on its two bad inputs;
 - the read and fill waits are settled by the models (doc/model_check.rst): the base revision's fill wait has no bound during tap sweeps, the ECO revision's is 4; the read wait has a bound of one refusal with two generators only (see Open);
-- CI on a fresh clone in 922 s, every check kept (lanes side by side);
+- CI on a fresh clone in 724 s (88e97f9), every check kept (lanes side by side);
 - the ECO's RTL and bench patches (eco/), its specification in doc/spec.rst and doc/interface.rst, the reference model's option, and its bench, coverage and mutants on the bank (eco/README.md).
 
 Open (signoff/pending has each with its figure):

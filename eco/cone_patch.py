@@ -360,6 +360,12 @@ def main():
     lost = sorted(set(changed_points) - set(placed_points) - {"D:" + name for name in new_flops})
     if lost:
         fail(f"{len(lost)} points of the changed netlist are not in the placed one, such as {lost[:3]}")
+    dropped = sorted(name for name in placed.flops() - changed.flops() if not name.startswith("spare_"))
+    if dropped:
+        fail(f"{len(dropped)} registers of the placed netlist are not in the changed one, such as {dropped[:3]}")
+    undriven = sorted(net for net in changed.loads if net not in changed.driver and not net.startswith(("1'", "0'")))
+    if undriven:
+        fail(f"{len(undriven)} nets of the changed netlist are read but not driven, such as {undriven[:3]}")
 
     # placed nets by signature; buffer and inverter outputs of an equal net are not roots
     by_signature = defaultdict(list)
@@ -820,7 +826,7 @@ def main():
         for pin, net in connections.items():
             if master in library and pin.split("[")[0] in library[master]["inputs"]:
                 loaded.add(net)
-    loaded |= set(patched.outputs)
+    loaded |= {patched.net(port) for port in patched.outputs}
     dead = []
     for name, (master, connections) in patched.cells.items():
         if master not in library or FLOP.match(master) or master.startswith(("ICG", "fake")) or name.startswith("spare_"):

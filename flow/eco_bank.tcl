@@ -335,8 +335,43 @@ foreach net [[block] getNets] {
     incr rerouted
   }
 }
+
+# The router stopped in its third pass with DRT-1231 (no access point) on the scan input of a flop beside a new
+# cell, on a net that the ECO does not touch, so signal nets on the cells that abut a new cell are routed again too.
+# It still stopped so, on two other flops' scan pins (eco/README.md, Layout ECO).
+set margin [dbu 0.5]
+set rows {}
+foreach inst [[block] getInsts] {
+  if {![$inst isPhysicalOnly]} {
+    dict lappend rows [[$inst getBBox] yMin] $inst
+  }
+}
+set neighbours 0
+foreach inst [[block] getInsts] {
+  if {![dict exists $touched [$inst getName]]} {
+    continue
+  }
+  set box [$inst getBBox]
+  if {![dict exists $rows [$box yMin]]} {
+    continue
+  }
+  foreach other [dict get $rows [$box yMin]] {
+    set other_box [$other getBBox]
+    if {[$other_box xMax] < [$box xMin] - $margin || [$other_box xMin] > [$box xMax] + $margin} {
+      continue
+    }
+    foreach iterm [$other getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr neighbours
+        incr rerouted
+      }
+    }
+  }
+}
 puts "eco: $added cells added, $resized resized, $moved moved, [llength $eco_dead] removed, $rerouted nets to route\
-  again; [llength $spare_flops] spare flops and [llength $used_spares] spare gates used"
+  again ($neighbours beside new cells); [llength $spare_flops] spare flops and [llength $used_spares] spare gates used"
 
 global_route -end_incremental -congestion_report_file $build/reports/13_eco_congestion.rpt
 detailed_route -droute_end_iter 64 -output_drc $build/reports/13_eco_drc.rpt -verbose 1

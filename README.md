@@ -106,7 +106,7 @@ signoff/pending lists what is still open.
 - eco/README.md: the functional ECO's patches, bench and runs
 - runs/runs.rst and the records beside it, runs/closure.rst the latest
 
-## Status (figures: RTL 2fa3ae3 for the layouts; flow 54528f2 for the tile, 4c4492b for the bank, ccf3041 for the top; the partitions signed off again at commit c14e5ce; this commit's RTL differs in the top only)
+## Status (figures: RTL 2fa3ae3 for the layouts; flow 54528f2 for the tile, 4c4492b for the bank, ccf3041 for the top; the partitions' unchanged layouts signed off again with the outline goals in the closure pass, runs/closure.rst; this commit's RTL differs from 2fa3ae3 in the top only)
 
 RTL freeze: declared at commit 2fa3ae3; two changes followed, each for a
 report on the routed engine (doc/spec.rst, "RTL freeze").

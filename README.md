@@ -124,7 +124,7 @@ Closed:
 
 Open (signoff/pending has each with its figure):
 - the top at this RTL: five rebuilds ended in or before global routing (runs/closure.rst). The honest views raise every partition input's setup constraint by about 40 to 60 ps, and the top's paths to the partitions no longer fit: the layer fields behind the sequencer's layer gate, whose registers lie on both sides of the bank (-345.9 ps at u_tile3/layer_wgt_half after global routing), the slot select into the bank's round inputs (-127.6 ps at u_bank/round_extent[5] after the hold stage, views at a 100 ps edge) and the descriptor gates' enables. The next pass registers these paths beside the partitions and keeps each gate group on one side of the bank. So flat timing, the interface table at the top's own layout, the top's sign-off, its rtl check without [[retimed]] and its gate-level runs are not yet run at this RTL;
-- the read wait has no bound with three or more generators in either revision, nor with the ECO's fill wins: a generator whose stall bit is high between its presentations can lose every time (doc/spec.rst, Read wait). This is a starvation fault of the arbiter; whether result collection can stall a generator in that pattern is not known;
+- the read wait has no bound with three generators in either revision (four are argued, not modelled), nor with the ECO's fill wins at two: a generator whose stall bit is high between its presentations can lose every time (doc/spec.rst, Read wait). This is a starvation fault of the arbiter; whether result collection can stall a generator in that pattern is not known;
 - the top's hold buffers: 4,807 on the third pass's top, most on scan hops between registers on different clock taps, where the 5% derates act on the unshared tree, and on stream inputs with a zero minimum delay (doc/spec.rst, Size). Ordering the chains by tap or a deeper common trunk would remove an estimated 1,300, not yet built;
 - the ECO's synthesis adds 10 flops, 52 logic gates and 26 buffers to the arbiter: the logic gates stay under the requirement's 60, the gates with the buffers (78) do not (make eco-synth, eco/README.md); its physical stage (make eco-bank, flow/eco_bank.tcl, eco/cone_patch.py) patches the routed bank with 189 added cells and none moved, and on the placed patch equiv, rtl, structure, frozen and the scan shift pass, but both routings of the changed nets stopped on DRT-1231 at untouched scan pins, so there is no routed ECO bank, no sign-off of signoff/dce_bank_eco.toml, no ECO engine and no hand-off view (eco/README.md). Its estimated loop slack at SS, placed, is +57.8 ps at the generators and +160.0 ps at the bank address registers against the base's +170.4 and +296.7 ps by the same method: the copied cones cost more than the one gate level the plan reserved;
 - the top's GDS holds each standard cell's shapes two or three times, since the merge keeps the platform's and both partitions' copies of each cell.

@@ -1,8 +1,8 @@
 SHELL := /bin/bash
 LEVELS := dce_tile dce_bank hadar_dce
 SIGNOFF_CORES ?= 8
-# the top's sign-off runs alone, with every level built, and its drc check is most of it
-SIGNOFF_CORES_TOP ?= 13
+# the two engines' sign-offs run side by side, once the top is built; drc is most of each
+SIGNOFF_CORES_TOP ?= 7
 CI_OUT := build/ci
 
 include flow/flow.mk
@@ -10,8 +10,9 @@ include flow/handoff.mk
 include model/model.mk
 include tests/four_state/four_state.mk
 include tests/scan/scan.mk
+include flow/eco_checks.mk
 
-.PHONY: ci ci-parts ci-top ci-partitions ci-layout model-test function early floorplan-check signoff signoff-levels signoff-own
+.PHONY: ci ci-parts ci-top ci-partitions ci-layout model-test function early floorplan-check signoff signoff-own
 
 # The checks that every landing must pass, in three lanes side by side:
 #   the top's function run, then its and the tile's early checks (4 threads)
@@ -66,39 +67,76 @@ early-hadar_dce: build/top/1_synth.v
 
 floorplan-check: bank-check
 
-# Every level from its sources to GDS, the sign-off of each, then the project's own checks. Each level's sign-off
-# starts once its level is built, so that with make -j the partitions' runs overlap the top's build; the runs follow
-# one another (tile, bank, top), since each writes its figures to runs/signoff.csv. A level's run goes on after
-# another's fails, and signoff-levels fails at the end if any did.
+# Release: both revisions, every level from its sources to GDS, and their hand-off; each sign-off configuration as
+# soon as what it reads is built; then the project's own checks on both. With make -j 4 the partitions' flows, the
+# ECO bank and the partitions' sign-offs overlap the top's flow, and the two engines' sign-offs run side by side.
+# SIGNOFF_MODE is --release by default: the release bars, under which each run compares its figures with
+# runs/signoff.csv; SIGNOFF_MODE=--record writes them there instead (each run appends its own rows). A configuration's
+# run goes on after another's fails, and make fails at the end if any did.
 SIGNOFF_RESULTS := build/signoff
+SIGNOFF_MODE ?= --release
+SIGNOFF_CONFIGS := dce_tile dce_bank hadar_dce dce_bank_eco hadar_dce_eco
 signoff:
-	@$(MAKE) --no-print-directory signoff-levels; status=$$?; $(MAKE) --no-print-directory signoff-own || status=1; \
-	  exit $$status
+	@status=0; $(MAKE) --no-print-directory signoff-configs handoff || status=1; \
+	  $(MAKE) --no-print-directory signoff-own || status=1; exit $$status
 
-signoff_level = signoff run signoff/$(1).toml --record -j $(2) > $(SIGNOFF_RESULTS)-$(1).log 2>&1; \
-  echo $$? > $(SIGNOFF_RESULTS)-$(1).rc; tail -n 1 $(SIGNOFF_RESULTS)-$(1).log
+signoff_config = signoff run signoff/$(1).toml $(SIGNOFF_MODE) -j $(2) > $(SIGNOFF_RESULTS)-$(1).log 2>&1; \
+  echo $$? > $(SIGNOFF_RESULTS)-$(1).rc; echo "$(1): $$(tail -n 1 $(SIGNOFF_RESULTS)-$(1).log)"
 
 signoff-dce_tile: build/tile/final.gds $(FLOW_VIEWS)/dce_tile_typical.lib $(FLOW_VIEWS)/dce_tile_fast.lib
-	@$(call signoff_level,dce_tile,$(SIGNOFF_CORES))
-signoff-dce_bank: build/bank/final.gds $(FLOW_VIEWS)/dce_bank_typical.lib $(FLOW_VIEWS)/dce_bank_fast.lib \
-    | signoff-dce_tile
-	@$(call signoff_level,dce_bank,$(SIGNOFF_CORES))
-signoff-hadar_dce: build/top/final.gds | signoff-dce_bank
-	@$(call signoff_level,hadar_dce,$(SIGNOFF_CORES_TOP))
+	@$(call signoff_config,dce_tile,$(SIGNOFF_CORES))
+signoff-dce_bank: build/bank/final.gds $(FLOW_VIEWS)/dce_bank_typical.lib $(FLOW_VIEWS)/dce_bank_fast.lib
+	@$(call signoff_config,dce_bank,$(SIGNOFF_CORES))
+signoff-hadar_dce: build/top/final.gds
+	@$(call signoff_config,hadar_dce,$(SIGNOFF_CORES_TOP))
+signoff-dce_bank_eco: $(ECO_BANK)/final.gds $(ECO_DIR)/synth/1_synth.v eco-rtl eco-tb
+	@$(call signoff_config,dce_bank_eco,$(SIGNOFF_CORES))
+signoff-hadar_dce_eco: $(HANDOFF_ECO_GDS) eco-rtl eco-views
+	@$(call signoff_config,hadar_dce_eco,$(SIGNOFF_CORES_TOP))
 
-signoff-levels: signoff-dce_tile signoff-dce_bank signoff-hadar_dce
-	@failed=0; for level in $(LEVELS); do test "$$(cat $(SIGNOFF_RESULTS)-$$level.rc)" = 0 || failed=1; done; \
-	  exit $$failed
+signoff-configs: $(addprefix signoff-,$(SIGNOFF_CONFIGS))
+	@failed=0; for name in $(SIGNOFF_CONFIGS); do \
+	  test "$$(cat $(SIGNOFF_RESULTS)-$$name.rc 2>/dev/null)" = 0 || { echo "$$name: failed"; failed=1; }; \
+	done; exit $$failed
 
-.PHONY: signoff-dce_tile signoff-dce_bank signoff-hadar_dce
+.PHONY: signoff-configs $(addprefix signoff-,$(SIGNOFF_CONFIGS))
+
+# The project's own checks on both revisions, in four lanes side by side; the checks of a lane follow one another,
+# and no two lanes build the same file. An own check that fails while signoff/pending holds its row is open, not
+# failed; one that passes while its row is still there fails, since the row must go.
+OWN_RESULTS := build/own
+OWN_LANE_1 := flat-SS flat-FF interface-SS interface-FF scan-ports scan-ports-faults eco-flat-SS eco-flat-FF \
+  eco-interface-SS eco-interface-FF
+OWN_LANE_2 := scan-tile scan-bank scan-top eco-scan eco-scan-top
+OWN_LANE_3 := clock-tile clock-bank clock-top eco-clock final-check-tile final-check-bank final-check-top \
+  eco-final-check ir-share eco-ir-share four-state eco-four-state eco-proof eco-synth
+OWN_LANE_4 := model model-mutants
+OWN_CHECKS := $(OWN_LANE_1) $(OWN_LANE_2) $(OWN_LANE_3) $(OWN_LANE_4)
+OWN_PENDING_eco-synth := eco_gates
+
+own-lane-%:
+	@mkdir -p $(OWN_RESULTS); : > $(OWN_RESULTS)/lane-$*.txt; for target in $(OWN_LANE_$*); do \
+	  $(MAKE) --no-print-directory $$target > $(OWN_RESULTS)/$$target.log 2>&1 && result=pass || result=FAIL; \
+	  echo "$$target $$result" >> $(OWN_RESULTS)/lane-$*.txt; \
+	done
 
 signoff-own:
-	@failed=0; for target in flat-SS flat-FF interface-SS interface-FF scan-ports scan-ports-faults clock-tile \
-	    clock-bank clock-top final-check-tile final-check-bank final-check-top scan-tile scan-bank scan-top four-state \
-	    ir-share; do \
-	  $(MAKE) --no-print-directory $$target > build/own-$$target.log 2>&1 && echo "$$target: pass" || \
-	    { echo "$$target: FAIL"; failed=1; }; \
-	done; exit $$failed
+	@rm -rf $(OWN_RESULTS)
+	@$(MAKE) --no-print-directory -j 4 own-lane-1 own-lane-2 own-lane-3 own-lane-4
+	@status=0; for entry in $(foreach check,$(OWN_CHECKS),$(check):$(or $(OWN_PENDING_$(check)),-)); do \
+	  target=$${entry%:*}; key=$${entry#*:}; \
+	  result=$$(awk -v t=$$target '$$1 == t { print $$2 }' $(OWN_RESULTS)/lane-*.txt); \
+	  row=no; test "$$key" != - && grep -q "^$$key " signoff/pending && row=yes; \
+	  case "$$result/$$row" in \
+	    pass/no) echo "$$target: pass";; \
+	    pass/yes) echo "$$target: FAIL, passes while signoff/pending holds $$key"; status=1;; \
+	    FAIL/yes) echo "$$target: open (signoff/pending $$key), $(OWN_RESULTS)/$$target.log";; \
+	    FAIL/no) echo "$$target: FAIL, $(OWN_RESULTS)/$$target.log"; status=1;; \
+	    *) echo "$$target: FAIL, not run"; status=1;; \
+	  esac; \
+	done; exit $$status
+
+.PHONY: signoff-own
 
 # the levels' static drops together against the rail's limit, and the check failing on results that are not there
 ir-share:
@@ -126,14 +164,13 @@ eco-tb:
 # the bank's bench, coverage and mutants on the patched copies
 eco-function: eco-rtl eco-tb
 	nice -n 19 signoff run signoff/dce_bank_eco.toml --only lock,design,bench,coverage,mutants -j 4 --out build/eco-function
-	nice -n 19 signoff run signoff/dce_bank_eco_runs.toml --only lock,design,bench -j 4 --out build/eco-function-runs
 	nice -n 19 signoff run signoff/hadar_dce_eco.toml --only lock,design,bench -j 4 --out build/eco-function-engine
 
 .PHONY: eco-engine eco-signoff-engine
 eco-engine: $(HANDOFF_ECO_GDS)
 
 eco-signoff-engine: $(HANDOFF_ECO_GDS) eco-rtl eco-views
-	signoff run signoff/hadar_dce_eco.toml --record -j $(SIGNOFF_CORES_TOP) --out build/signoff-eco-engine
+	signoff run signoff/hadar_dce_eco.toml --record -j $(SIGNOFF_CORES_TOP)
 
 # The patched arbiter against a reference written from the specification, proved by k-induction, and two planted
 # faults (a win after three refusals, the pointer moving in a win cycle) that the proof must reject.

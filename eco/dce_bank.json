@@ -45,12 +45,12 @@
       "+test=stall_one +generator=2",
       "+test=stall_one +generator=3",
       "+test=stalls +seed=1",
-      "+test=stalls +seed=2",
       "+test=fill_meets_reads",
       "+test=dilation",
       "+test=reset",
       "+test=rounds",
-      "+test=random +seed=3"
+      "+test=fill_win",
+      "+test=out_of_step"
     ]
   },
   "spec": "doc/spec.rst",

@@ -13,8 +13,16 @@ foreach macro {fakeram_256x128 fakeram_256x64 fakeregfile_128x64} {
   read_liberty $platform/lib/NLDM/$macro.lib
 }
 
+# FLAT_BANK names another routed bank's folder (the functional ECO's); the base's by default
+proc flat_level_dir {level} {
+  if {$level eq "bank" && [info exists ::env(FLAT_BANK)]} {
+    return $::env(FLAT_BANK)
+  }
+  return $::env(FLAT_BUILD)/$level
+}
+
 foreach level {tile bank top} {
-  set netlist $::env(FLAT_BUILD)/$level/final.v
+  set netlist [flat_level_dir $level]/final.v
   if {![file exists $netlist]} {
     error "flat timing: missing $netlist"
   }
@@ -24,11 +32,11 @@ link_design hadar_dce
 
 # parasitics of each level, each partition's under its instances
 proc flat_parasitics {} {
-  set spefs [list {} $::env(FLAT_BUILD)/top/final.spef]
+  set spefs [list {} [flat_level_dir top]/final.spef]
   foreach instance {u_tile0 u_tile1 u_tile2 u_tile3} {
-    lappend spefs $instance $::env(FLAT_BUILD)/tile/final.spef
+    lappend spefs $instance [flat_level_dir tile]/final.spef
   }
-  lappend spefs u_bank $::env(FLAT_BUILD)/bank/final.spef
+  lappend spefs u_bank [flat_level_dir bank]/final.spef
   foreach {instance spef} $spefs {
     if {![file exists $spef]} {
       error "flat timing: missing $spef"

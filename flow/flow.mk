@@ -503,6 +503,6 @@ eco-scan: $(ECO_BANK)/final.v $(FLOW_BUILD)/scan_sim/asap7_cells.v tests/scan/sc
 	  --out $(FLOW_BUILD)/scan_sim/eco_bank
 
 eco-signoff: $(ECO_BANK)/final.gds
-	nice -n 19 signoff run signoff/dce_bank_eco.toml -j 4 --out $(FLOW_BUILD)/signoff-eco
+	nice -n 19 signoff run signoff/dce_bank_eco.toml -j 4
 
 .PHONY: eco-bank eco-views eco-loop eco-scan eco-signoff

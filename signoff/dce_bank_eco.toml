@@ -1,7 +1,5 @@
 # The bank of the functional ECO. Its RTL and bench are the copies of rtl/ and tb/ that make eco-rtl eco-tb patch
-# under build/eco; its layout is the base's routed bank with the patch of flow/eco_bank.tcl (make eco-bank). The
-# design's twelve runs are the base bench's; the ECO's own two count for coverage and mutants here and are judged as
-# bench runs by signoff/dce_bank_eco_runs.toml (make eco-function runs both on the function group alone).
+# under build/eco; its layout is the base's routed bank with the patch of flow/eco_bank.tcl (make eco-bank).
 include = "signoff/dce_bank.limits.toml"
 design = "eco/dce_bank.json"
 
@@ -22,11 +20,13 @@ sdc = ["constraints/dce_bank_shift.sdc"]
 name = "fakeram_256x128"
 model = ["sim/fakeram_256x128.sv"]
 
+# A design holds at most twelve runs, and a release counts only the design's for coverage and mutants, so the
+# design has the ECO's two runs and ten of the base bench's; the other two base runs stay as a second bench.
 [[extra_bench]]
 top = "dce_bank_tb"
 files = ["build/eco/tb/bank/dce_bank_ref_pkg.sv", "build/eco/tb/bank/dce_bank_bench_pkg.sv",
   "build/eco/tb/bank/dce_bank_tests_pkg.sv", "build/eco/tb/bank/dce_bank_if.sv", "build/eco/tb/bank/dce_bank_tb.sv"]
-plusargs = ["+test=fill_win", "+test=out_of_step"]
+plusargs = ["+test=stalls +seed=2", "+test=random +seed=3"]
 
 # the clock is driven as at the top
 [[timing.port]]

@@ -23,13 +23,17 @@ case "$variant" in
     fail "unknown variant, expected closed, no-reset-or or forced-x"
     ;;
 esac
-out=build/four_state/$variant
+# FOUR_STATE_DESIGN names another design file (the functional ECO's, whose RTL make eco-rtl patches)
+design=${FOUR_STATE_DESIGN:-design.json}
+tag=$(basename "$(dirname "$design")")
+[[ $design == design.json ]] && tag=base
+out=build/four_state/$tag-$variant
 rm -rf "$out"
 mkdir -p "$out"
 
 # sources
-rtl_files=$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))') ||
-  fail "cannot read the file list from design.json"
+rtl_files=$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' "$design") ||
+  fail "cannot read the file list from $design"
 sources=(tests/four_state/four_state_tb.sv $rtl_files)
 sources+=(sim/fakeram_256x128.sv sim/fakeram_256x64.sv sim/fakeregfile_128x64.sv)
 sources+=(tests/four_state/icg_closed.sv)

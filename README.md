@@ -74,7 +74,7 @@ OpenROAD flow scripts install it (`$FLOW_HOME/platforms/asap7`).
 | command | what it does |
 |---|---|
 | `make ci` | the test command: model tests, bench, coverage and mutants of every level, the bank flow check, the early constraint checks and the floorplan check, in three lanes side by side (10 threads) |
-| `make -j 3 signoff` | every level from its sources to GDS (8 threads a stage), `signoff run --record` on each as soon as it is built, then the project's own checks (hours; `SIGNOFF_CORES` sets the partitions' sign-off cores, 8 by default, and `SIGNOFF_CORES_TOP` the top's, 13) |
+| `make -j 3 signoff` | the release run: both revisions from their sources to GDS with their hand-off (8 threads a stage), `signoff run --release` on each of the five configurations as soon as what it reads is built (the two engines side by side), then the project's own checks on both revisions in four lanes (about seven hours; `SIGNOFF_CORES` sets the partitions' sign-off cores, 8 by default, and `SIGNOFF_CORES_TOP` each engine's, 7; `SIGNOFF_MODE=--record` writes the figures to runs/signoff.csv instead) |
 | `make top-place` | every level through synthesis and scan-stitched detailed placement |
 | `make tile-gds bank-gds`, `make tile-views bank-views` | a partition through the tree, hold repair, routing, the routed hold stage, fill and GDS; its abstract and one timing view a corner, with the derates and a 150 ps input edge |
 | `make top-gds`, `make top-fix` | the top through the same stages from the partitions' views, then its ECO on the routed block (14_fix), fill and GDS |
@@ -88,6 +88,7 @@ OpenROAD flow scripts install it (`$FLOW_HOME/platforms/asap7`).
 | `make four-state` | the four-state Icarus run after reset |
 | `make model` | the Murphi models of the bank arbitration (outside CI, about 20 minutes) |
 | `make eco-rtl eco-tb eco-function eco-synth`, `make eco-bank` | the functional ECO's patched RTL and bench under build/eco, its bench, coverage and mutants, its added cells, and its stage on the routed bank (eco/README.md) |
+| `make eco-flat-SS eco-flat-FF eco-interface-SS eco-interface-FF`, `make eco-scan eco-scan-top eco-clock eco-final-check eco-four-state eco-ir-share` | the own checks on the ECO engine: the base top and tiles with the ECO bank |
 | `make handoff`, `make handoff-base handoff-eco` | the hand-off to chip integration in build/handoff/base and build/handoff/eco, building what it needs: each level's GDS, abstract, timing views at SS, TT and FF, netlist and SPEF, the engine as one hierarchy netlist, its SDC by mode, and a manifest of sizes, checksums and source runs (doc/integration.rst) |
 
 `build/` holds every generated file. A flow stage runs again when the

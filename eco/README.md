@@ -10,20 +10,19 @@ are kept here as patches, and make applies them to copies under build/eco.
 |---|---|
 | rtl.patch | dce_bank_arbiter: the age count (fill_age), the registered one-hot win (fill_win), and the win's masks on the grants, the write enable and the turn |
 | tb.patch | the bank bench of the ECO revision |
-| dce_bank.json | the patched bank with the base bench's twelve runs, for signoff/dce_bank_eco.toml |
-| dce_bank_runs.json | the same with the ECO bench's own two runs, for signoff/dce_bank_eco_runs.toml |
+| dce_bank.json | the patched bank with the ECO bench's two runs and ten of the base bench's, for signoff/dce_bank_eco.toml, which runs the other two base runs as a second bench |
 | cell_diff.py | the cells that the ECO adds, from two Yosys stat reports |
 | cone_patch.py | the functional patch of the routed bank's netlist, from the netlist of the patched RTL |
 
 | target | what it does |
 |---|---|
 | `make eco-rtl`, `make eco-tb` | copy rtl/ or tb/ to build/eco and apply the patch there; a patch that does not apply without fuzz stops the target |
-| `make eco-function` | signoff's lock, design, bench, coverage and mutants checks on the patched copies, then the bench check on the ECO's two runs |
+| `make eco-function` | signoff's lock, design, bench, coverage and mutants checks on the patched copies, the bank's and the engine's |
 | `make eco-synth` | flow/synth.tcl on the frozen and the patched bank, whole and as the arbiter alone, and the added cells against the requirement of under 60 gates |
 | `make eco-bank` | the layout ECO on the base's routed bank (build/bank/13_eco.odb) in build/eco/route, its setup repair, then fill, extraction and GDS in build/eco/bank |
 | `make eco-views` | the ECO bank's abstract and timing views, one corner a session, in build/eco/views |
 | `make eco-loop`, `make eco-scan` | the arbitration loop report and the scan shift simulation on the ECO bank |
-| `make eco-signoff` | `signoff run signoff/dce_bank_eco.toml` on the ECO bank, into build/signoff-eco |
+| `make eco-signoff` | `signoff run signoff/dce_bank_eco.toml` on the ECO bank, into build/signoff/dce_bank_eco |
 
 ## ECO bench
 
@@ -63,6 +62,16 @@ The control survivor is the same in both, `~rst_n` stuck at 0 in the clock
 gate of fill entry 0, which doc/verification.rst lists. One mutant of the
 draw lies in the ECO's lines (an inverted bit of `fill_age + 1'b1`), and it
 was caught.
+
+A design holds at most twelve runs, and a release counts only the design's
+runs for coverage and mutants. eco/dce_bank.json therefore holds fill_win,
+out_of_step and ten base runs, and stalls seed 2 and random seed 3 run as a
+second bench. With that set alone (the function group on a copy of the
+configuration without the second bench, at commit 3134e7d), lines and
+branches stay at 100%, mutants at 30 of 30 and 19 of 20 control, with the
+same survivor. Moving stall_one on generators 2 and 3 out instead left a
+second survivor (`precedes[81]` stuck at 0 in the arbiter), so those runs stay
+in the design.
 
 Wins over reads in the ECO runs, from the bench's closing lines:
 

@@ -27,10 +27,12 @@ $(FLOW_LIB)/%.lib: $(FLOW_NLDM)/%.lib
 	cp $< $@
 
 # A stage runs again when the content of its inputs changes, not their dates: each stage's output depends on a
-# signature of its inputs, which is rewritten only when their hashes change.
+# signature of its inputs, which is rewritten only when their hashes change. The scratch file is the shell's own, as
+# the own checks' lanes read the same signatures side by side.
 FORCE:
 %.sig: FORCE
-	@mkdir -p $(@D); sha256sum $(filter-out FORCE,$^) /dev/null > $@.new; cmp -s $@.new $@ && rm $@.new || mv $@.new $@
+	@mkdir -p $(@D); new=$@.new.$$$$; sha256sum $(filter-out FORCE,$^) /dev/null > $$new; \
+	  cmp -s $$new $@ && rm $$new || mv $$new $@
 
 .PHONY: FORCE
 

@@ -11,9 +11,7 @@ chip's links. The ports and registers are specified in doc/interface.rst.
 
 Figures in this document name the run that gave them. The top at the
 current RTL (CL-1 to CL-3 in doc/design_review.rst) is signed off in the
-fifth pass (runs/closure.rst, run 16). Figures of the routed top that name
-the third pass (RTL 2fa3ae3, runs/third_pass.rst) have not yet been measured
-again on it.
+fifth pass (runs/closure.rst, run 16).
 
 Hand-off
 --------
@@ -70,10 +68,14 @@ FF alike. For a flat reading, hadar_dce.spef is read for the top, dce_tile.spef
 under each of u_tile0 to u_tile3 and dce_bank.spef under u_bank, as
 flow/flat_load.tcl does.
 
-The base hand-off has so far been made from copies of the signed-off tile and
-bank and of the third pass's top. It held 24 files, took 9.6 minutes, and its
-manifest marks the top's folder as built from other inputs than the current
-commit.
+On the fifth pass's layouts (run 16) and the ECO bank built on them,
+``make -j 2 handoff`` wrote both revisions in 12 minutes, 24 files each. The
+ECO revision's manifest lists 11 files that differ from the base's:
+hadar_dce.gds, the engine's three timing views, hadar_dce_engine.v, and the
+bank's GDS, three timing views, netlist and SPEF. The bank's abstract is the
+same in both, since the ECO keeps its outline and pins. Read at SS with the
+base revision's resolved functional SDC, the routed engine's worst slack is
++12.2 ps for setup and +19.1 ps for hold.
 
 Pins
 ----
@@ -132,28 +134,31 @@ clocks by BUFx8_ASAP7_75t_R, and every output drives 5 fF.
      - 4.0 ns
      - 4.0 ns
 
-On the third pass's top the north row spans x = 166.428 to 185.340 um (198
-pins) and the south row x = 167.628 to 184.140 um (173 pins), pin centres
-from the engine's west edge (its abstract, written by ``make handoff-base``).
+On the fifth pass's top (run 16) the north row spans x = 166.428 to
+185.340 um (198 pins) and the south row x = 167.628 to 184.140 um (173 pins).
+The figures are pin centres from the engine's west edge, read from the run's
+build/top/final.def.
 
 Supplies and M7
 ---------------
 
 The engine has one supply, VDD, and one ground, VSS. Their pins are the
 top's M7 straps, 0.544 um wide, which run the full height of the core
-(y = 0.531 to 233.829 um on the third pass) with one VDD and one VSS strap in
-each 6.144 um period. The third pass's top has 58 of each. The chip feeds
-every strap from above M7, as the IR figures below assume. The corners are
-those of the cell libraries, SS at 0.63 V and 100 C, TT at 0.70 V and 25 C,
-and FF at 0.77 V and 0 C.
+with one VDD and one VSS strap in each 6.144 um period. In the fifth pass's
+DEF (run 16, build/top/final.def) they span y = 0.531 to 233.829 um, and
+there are 57 of each. The chip feeds every strap from above M7, as the IR
+figures below assume. The corners are those of the cell libraries, SS at
+0.63 V and 100 C, TT at 0.70 V and 25 C, and FF at 0.77 V and 0 C.
 
 A third of the M7 tracks stay free across the whole engine for the chip's
 links. A stripe 2.048 um wide (32 tracks) is kept at the start of every
 6.144 um period (96 tracks), counted from the engine's west edge, over the
-channels and the partitions alike. The straps' centres lie 0.7 um (VSS) and 2.444 um
-(VDD) past the end of each stripe. Neither the engine's signals nor its
-supplies use the stripes, which make final-check-top verifies. On the third
-pass it found 58 stripes, 33.6% of the width, with no signal in them. The engine's abstract
+channels and the partitions alike. In the fifth pass's DEF the straps'
+centres lie 0.7 um (VSS) and 2.444 um (VDD) past the end of each stripe.
+Neither the engine's signals nor its supplies use the stripes, which make
+final-check-top verifies. On the fifth pass (run 16) it found 58 stripes,
+33.6% of the width, with no signal in them. The last stripe, at the east
+edge, lies beyond the last pair of straps. The engine's abstract
 obstructs M1 to M6 whole and M7 by the top's own shapes, so a router sees
 the stripes open. Layers above M7 are free.
 
@@ -182,11 +187,13 @@ late. Every path between the clocks ends on a two-flop synchronizer or on a
 register that copies fields held static by a handshake, and is bounded at
 1.0 ns without clock latency and without a hold check.
 
-Clock insertion on the third pass's top, from its clock pins to the top's
-registers at SS (``make clock-top``), is 397.5 to 834.9 ps on clk_core (mean
-674.7 ps) and 131.1 to 245.4 ps on clk_cfg. The timing views carry the
-engine's insertion as clock tree path arcs on both clock pins, and every
-input constraint in them is measured at the clock pin, insertion included.
+Clock insertion on the fifth pass's top (run 16), from its clock pins to
+the top's registers at SS (``make clock-top``, build/top/clock_report.log),
+is 411.0 to 853.8 ps on clk_core (mean 700.1 ps, 3,982 register clock pins)
+and 133.3 to 279.3 ps on clk_cfg (mean 167.2 ps, 338 pins). The timing views
+carry the engine's insertion as clock tree path arcs on both clock pins, and
+every input constraint in them is measured at the clock pin, insertion
+included.
 
 Resets
 ------
@@ -217,10 +224,13 @@ output.
 The minimum lengths hold whichever reset is applied alone, and with both
 applied together the whole engine resets. No order between them is
 required. rst_core_n alone keeps the descriptor registers, and rst_cfg_n
-alone lets a running layer complete (doc/interface.rst, Resets). Resolved on
-the third pass's top at SS, the bounds are 1,661.8 ps (rst_core_n) and
-4,753.8 ps (rst_cfg_n) in the functional mode and 5,258.4 and 4,751.7 ps in
-the shift mode (hadar_dce_func.sdc and hadar_dce_shift.sdc of that run).
+alone lets a running layer complete (doc/interface.rst, Resets). Computed
+by the table's formula from the fifth pass's mean arrivals at SS (run 16,
+Clocks above), the bounds are 1,700.1 ps (rst_core_n) and 4,767.2 ps
+(rst_cfg_n) in the functional mode and 5,300.1 and 4,767.2 ps in the shift
+mode. The sign-off of run 16 resolved the two SDCs at SS to 1,700.4 and
+4,767.2 ps in the functional mode and 5,300.4 and 4,767.2 ps in the shift
+mode.
 
 Modes and scan
 --------------
@@ -269,7 +279,7 @@ shift clocks, and both modes hold it constant.
    * - 10, 11
      - hadar_dce
      - clk_core
-     - 1,928 and 1,929
+     - 1,988 and 1,989
      - as shifted in, inverted
    * - 12
      - hadar_dce
@@ -277,11 +287,10 @@ shift clocks, and both modes hold it constant.
      - 338
      - as shifted in
 
-The lengths are those of ``make scan-top`` on the third pass's layouts, 13
-chains and 20,937 flops in all. In the ECO revision the bank's chain 0 (scan
-bit 8) holds 1,713 flops and its chain 1 1,707 (the placed patch,
-eco/README.md), so scan bit 8 still returns the inverse. The top's chains at
-the current RTL are not yet measured.
+The lengths are those of ``make scan-top`` on the fifth pass's layouts
+(run 16), 13 chains and 21,057 flops in all. In the ECO revision the bank's
+chain 0 (scan bit 8) holds 1,713 flops and its chain 1 1,707 (the placed
+patch, eco/README.md), so scan bit 8 still returns the inverse.
 
 Chip-level constraints
 ----------------------
@@ -345,10 +354,14 @@ The views have these limits:
   alone, and the reset pins have setup arcs only, from their bounds.
 * The engine's views model the partitions through the partitions' own views,
   and a view gives output arcs at a lumped load where flat timing sees the
-  routed wire. On the third pass's top the partitions' views read every
-  listed partition pin more pessimistically than flat timing (2.5 to 28.8 ps
-  at SS, 2.8 to 3.8 ps at FF, views at a 100 ps edge, doc/timing.rst).
-  The engine's views have not been compared with flat timing.
+  routed wire. On the fifth pass's top (run 16), with views at a 150 ps
+  edge, the partitions' views gave less slack than flat timing at every pin
+  compared. At SS the 20 pins with the least view slack read 17.3 to 30.5 ps
+  below flat timing (runs/interface_SS.txt), and the 16 of flat timing's 20
+  worst pins that have a view figure read 15.6 to 25.6 ps below it. At FF
+  the 20 pins with the least hold slack read 3.2 to 5.8 ps below flat timing
+  (runs/interface_FF.txt). The engine's views have not been compared with
+  flat timing.
 
 For sign-off at chip level the engine can be read flat instead, from
 hadar_dce_engine.v and the three SPEF files.
@@ -379,14 +392,15 @@ the straps and leave out the chip's own grid.
    * - hadar_dce
      - 1%
      - 0.76% on VDD, 0.79% on VSS
-     - 219.9 mW
+     - 220.6 mW
    * - worst partition plus top
      - 3% a rail
      - 1.55%
      -
 
-The figures are sign-off's on the partitions as signed off and on the third
-pass's top, and the sum is ``make ir-share``'s (runs/third_pass.rst,
+The figures are sign-off's on the partitions as signed off and on the fifth
+pass's top (run 16), and the sum is that of tests/ir/ir_share.py, the script
+of ``make ir-share``, read on those sign-off results (runs/closure.rst,
 runs/signoff.csv).
 
 Revisions
@@ -447,9 +461,12 @@ the items they belong to, as they stand at this commit.
    * - the ECO engine
      - README, signoff/pending eco_engine
      - The base top of the fifth pass (run 16) is signed off (SIGNOFF PASS,
-       29 checks; flat timing at SS and FF passes). The ECO engine's
-       sign-off (signoff/hadar_dce_eco.toml) and the hand-off of either
-       revision were not run on that top.
+       29 checks; flat timing at SS and FF passes). On that top with the ECO
+       bank, flat timing at SS and FF, the scan shift through all 13 chains
+       and the final check pass (runs/release.rst). Its sign-off run
+       (signoff/hadar_dce_eco.toml) had passed every check that it had
+       finished when it was stopped with drc still running, so the ECO
+       engine is not signed off.
    * - read wait
      - README, signoff/pending read_wait
      - No bound with three generators in either revision, nor with the ECO's

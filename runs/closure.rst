@@ -367,7 +367,7 @@ Sign-off of the fifth pass
 --------------------------
 
 signoff run signoff/hadar_dce.toml --record -j 14 on the routed top of run 16
-(commit 6af36f5): FIFTH_VERDICT. Setup is +12.2 ps at SS in func (+27.8 ps
+(commit 6af36f5): SIGNOFF PASS, 29 checks. Setup is +12.2 ps at SS in func (+27.8 ps
 in shift) and hold +1.7 ps at FF in both modes. levels passes with dce_tile
 signed off again at this RTL (signoff run signoff/dce_tile.toml --record -j 4:
 SIGNOFF PASS, 28 checks, figures unchanged in runs/signoff.csv).

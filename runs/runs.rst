@@ -293,11 +293,11 @@ recorded run are also in signoff.csv.
      - closure.rst
    * - closure run 16, fifth pass (useful skew on routed leaves, then RVT to LVT)
      - hadar_dce
-     - GDS; SIGNOFF_VERDICT
+     - GDS; SIGNOFF PASS, 29 checks
      - +12.2 (sign-off)
      - 0
      - +1.7 ps (sign-off)
      - 0
-     - 0 router violations; DRC_LVS
+     - 0 router violations; drc and lvs pass (sign-off)
      - 351.864 x 234.360
      - closure.rst

@@ -50,6 +50,18 @@ the top's), with the same figures.
 | cells | about 126,000 placed (tile 24,000, bank 19,000, top 11,000) | synthesized: tile 23,954, bank 22,799, top 14,420; placed: tile 26,697, bank 25,504, top 23,286 (fifth pass), engine 155,578 | make cells-LEVEL, doc/spec.rst (Size) |
 | CI | about 20 minutes | 672 s on a fresh clone of 2394f72; 1,509 s on one of 6af36f5 with the top's sign-off running beside it | .ci/run |
 
+The arbitration loop's slack at SS (flow/loop_report.tcl), at the generator
+registers and at the bank address registers. The restructured form keeps 100
+ps for the ECO's extra grant level.
+
+| form | generators | bank address | run |
+|---|---|---|---|
+| plain, placed | +25.5 ps | +26.6 ps | runs/plain_loop.rst (RTL ded7961) |
+| restructured, placed | +102.1 ps | +257.8 ps | runs/restructured_loop.rst (RTL 2fa3ae3) |
+| restructured, routed (base) | +119.3 ps | +239.0 ps | eco/README.md (bank final.odb, commit ea85275) |
+| after the ECO, routed | +68.6 ps | +215.2 ps | eco/README.md (ECO bank, commit 51baac1) |
+| spent by the ECO of its 100 ps | 50.7 ps | 23.8 ps | |
+
 The macros have typical timing views only, so every figure on a path
 through an SRAM is an estimate (doc/timing.rst gives the derates).
 

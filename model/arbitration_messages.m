@@ -3,6 +3,7 @@ const
   BANKS: 2;
   WORDS: 2;
   TAGS: 4;
+  JOB_STEPS: 0;
   ECO: false;
   CHECK_FILL_WAIT: false;
   CHECK_READ_WAIT: false;
@@ -24,6 +25,7 @@ type
   wait_t: 0..READ_WAIT_LIMIT+1;
   age_t: 0..FILL_WAIT_LIMIT+1;
   count_t: 0..GENERATORS+1;
+  job_step_t: 0..JOB_STEPS;
 
   phase_t: enum { PRESENT, ARBITRATE, REPLY };
   turn_t: enum { IDLE, WAITING, DONE };
@@ -54,6 +56,7 @@ type
     word: word_t;
     wait: wait_t;
     tag: tag_t;
+    steps: job_step_t;
   end;
 
   fill_state_t: record
@@ -136,6 +139,25 @@ var
 function pattern_bit(pattern: 0..(1 << GENERATORS) - 1; g: generator_t): boolean;
 begin
   return ((pattern >> g) & 1) = 1;
+end;
+
+-- A job of JOB_STEPS steps ends with its last step, and the generator then waits for the round.
+-- JOB_STEPS 0 gives endless jobs.
+function job_ended(g: generator_t): boolean;
+begin
+  return JOB_STEPS > 0 & generator[g].steps = JOB_STEPS;
+end;
+
+function round_ended(): boolean;
+begin
+  return JOB_STEPS > 0 & forall g: generator_t do job_ended(g) end;
+end;
+
+procedure count_step(g: generator_t);
+begin
+  if JOB_STEPS > 0 then
+    generator[g].steps := generator[g].steps + 1;
+  end;
 end;
 
 function grants_on(b: bank_t): count_t;
@@ -406,6 +428,9 @@ begin
     undefine generator[g].word;
     generator[g].wait := 0;
     generator[g].tag := 0;
+    if JOB_STEPS > 0 then
+      generator[g].steps := 0;
+    end;
   end;
   fill.turn := IDLE;
   undefine fill.bank;
@@ -442,9 +467,17 @@ ruleset g: generator_t do
     generator[g].turn := DONE;
   end;
 
+  rule "generator waits for the round"
+    phase = PRESENT & generator[g].turn = IDLE & generators_presented(g)
+    & job_ended(g)
+  ==>
+  begin
+    generator[g].turn := DONE;
+  end;
+
   rule "generator reissues read"
     phase = PRESENT & generator[g].turn = IDLE & generators_presented(g)
-    & !generator[g].stalled & !isundefined(generator[g].bank)
+    & !generator[g].stalled & !job_ended(g) & !isundefined(generator[g].bank)
   ==>
   begin
     send_read(g);
@@ -453,7 +486,7 @@ ruleset g: generator_t do
   ruleset b: bank_t; w: word_t do
     rule "generator issues read"
       phase = PRESENT & generator[g].turn = IDLE & generators_presented(g)
-      & !generator[g].stalled & isundefined(generator[g].bank)
+      & !generator[g].stalled & !job_ended(g) & isundefined(generator[g].bank)
     ==>
     begin
       generator[g].bank := b;
@@ -464,7 +497,7 @@ ruleset g: generator_t do
 
   rule "generator steps without read"
     phase = PRESENT & generator[g].turn = IDLE & generators_presented(g)
-    & !generator[g].stalled & isundefined(generator[g].bank)
+    & !generator[g].stalled & !job_ended(g) & isundefined(generator[g].bank)
   ==>
   begin
     if !isundefined(zero_issue[g]) then
@@ -472,6 +505,7 @@ ruleset g: generator_t do
     end;
     zero_issue[g] := generator[g].tag;
     generator[g].tag := generator[g].tag + 1;
+    count_step(g);
     generator[g].turn := DONE;
   end;
 end;
@@ -593,6 +627,7 @@ ruleset g: generator_t do
         undefine generator[g].word;
         generator[g].wait := 0;
         generator[g].tag := generator[g].tag + 1;
+        count_step(g);
       elsif generator[g].wait < READ_WAIT_LIMIT + 1 then
         generator[g].wait := generator[g].wait + 1;
       end;
@@ -701,8 +736,17 @@ ruleset stall_pattern: 0..(1 << GENERATORS) - 1; marked: 0..GENERATORS+1 do
       fill_win_next[b] := false;
     end;
 
+    -- next round
+    if round_ended() then
+      for g: generator_t do
+        generator[g].steps := 0;
+      end;
+    end;
+
+    -- The stall bit of a generator waiting for the round acts on nothing, so it is held low to
+    -- save states.
     for g: generator_t do
-      generator[g].stalled := pattern_bit(stall_pattern, g);
+      generator[g].stalled := pattern_bit(stall_pattern, g) & !job_ended(g);
       generator[g].turn := IDLE;
     end;
     fill.turn := IDLE;
@@ -777,3 +821,6 @@ cover "read returns a written one"
 
 cover "zero word reaches a tile"
   exists g: generator_t do !isundefined(zero_stage[g]) end;
+
+cover "generator waits for the round"
+  JOB_STEPS = 0 | exists g: generator_t do job_ended(g) & !round_ended() end;

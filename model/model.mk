@@ -1,12 +1,22 @@
 MODEL_BUILD := build/model
 MODEL_SOURCES := model/arbitration_messages.m model/arbitration_pipeline.m
-MODEL_THREADS := 4
+MODEL_THREADS ?= 4
+MODEL_TIMEOUT := 1800
 RUMUR := rumur
 MODEL_CC := cc
 
 MODEL_RUNS := messages_base messages_base_read_below messages_starve messages_fill_loop \
-              messages_eco messages_eco_fill_below messages_one_bank_eco_read_loop \
-              messages_three_read_loop messages_three_eco_read_loop \
+              messages_eco messages_eco_fill_below \
+              messages_three_read_job1 messages_three_read_job1_below \
+              messages_three_read_job2 messages_three_read_job2_below \
+              messages_three_eco_read_job1 messages_three_eco_read_job1_below \
+              messages_three_eco_read_job2 messages_three_eco_read_job2_below \
+              messages_one_bank_eco_read_job1 messages_one_bank_eco_read_job1_below \
+              messages_one_bank_eco_read_job4 messages_one_bank_eco_read_job4_below \
+              messages_three_read_loop_free messages_three_eco_read_loop_free \
+              messages_one_bank_eco_read_loop_free \
+              messages_three_endless_read_loop messages_three_eco_endless_read_loop \
+              messages_one_bank_eco_endless_read_loop \
               messages_one_bank_read_loop_free messages_one_bank_eco_fill_loop_free \
               pipeline_base pipeline_base_read_below pipeline_starve pipeline_starve_long pipeline_fill_loop \
               pipeline_eco pipeline_eco_read_below pipeline_eco_fill_below
@@ -26,6 +36,7 @@ $(MODEL_BUILD)/messages_%.ok: MODEL_SOURCE = model/arbitration_messages.m
 $(MODEL_BUILD)/pipeline_%.ok: MODEL_SOURCE = model/arbitration_pipeline.m
 
 THREE := GENERATORS=3 BANKS=1 WORDS=1
+ONE_BANK := BANKS=1 WORDS=1
 
 # read wait bounds, and each failing one refusal short
 $(MODEL_BUILD)/messages_base.ok $(MODEL_BUILD)/pipeline_base.ok: MODEL_SET = CHECK_READ_WAIT=true READ_WAIT_LIMIT=1
@@ -33,6 +44,26 @@ $(MODEL_BUILD)/messages_base_read_below.ok $(MODEL_BUILD)/pipeline_base_read_bel
   MODEL_SET = CHECK_READ_WAIT=true READ_WAIT_LIMIT=0
 $(MODEL_BUILD)/pipeline_eco.ok: MODEL_SET = ECO=true CHECK_READ_WAIT=true READ_WAIT_LIMIT=1 CHECK_FILL_WAIT=true
 $(MODEL_BUILD)/pipeline_eco_read_below.ok: MODEL_SET = ECO=true CHECK_READ_WAIT=true READ_WAIT_LIMIT=0
+
+# read wait bounds with job ends, and each failing one refusal short
+$(MODEL_BUILD)/messages_three_read_job1.ok: MODEL_SET = $(THREE) JOB_STEPS=1 CHECK_READ_WAIT=true READ_WAIT_LIMIT=2
+$(MODEL_BUILD)/messages_three_read_job1_below.ok: MODEL_SET = $(THREE) JOB_STEPS=1 CHECK_READ_WAIT=true READ_WAIT_LIMIT=1
+$(MODEL_BUILD)/messages_three_read_job2.ok: MODEL_SET = $(THREE) JOB_STEPS=2 CHECK_READ_WAIT=true READ_WAIT_LIMIT=3
+$(MODEL_BUILD)/messages_three_read_job2_below.ok: MODEL_SET = $(THREE) JOB_STEPS=2 CHECK_READ_WAIT=true READ_WAIT_LIMIT=2
+$(MODEL_BUILD)/messages_three_eco_read_job1.ok: MODEL_SET = $(THREE) JOB_STEPS=1 ECO=true CHECK_READ_WAIT=true READ_WAIT_LIMIT=3
+$(MODEL_BUILD)/messages_three_eco_read_job1_below.ok: \
+  MODEL_SET = $(THREE) JOB_STEPS=1 ECO=true CHECK_READ_WAIT=true READ_WAIT_LIMIT=2
+$(MODEL_BUILD)/messages_three_eco_read_job2.ok: MODEL_SET = $(THREE) JOB_STEPS=2 ECO=true CHECK_READ_WAIT=true READ_WAIT_LIMIT=5
+$(MODEL_BUILD)/messages_three_eco_read_job2_below.ok: \
+  MODEL_SET = $(THREE) JOB_STEPS=2 ECO=true CHECK_READ_WAIT=true READ_WAIT_LIMIT=4
+$(MODEL_BUILD)/messages_one_bank_eco_read_job1.ok: \
+  MODEL_SET = $(ONE_BANK) JOB_STEPS=1 ECO=true CHECK_READ_WAIT=true READ_WAIT_LIMIT=2
+$(MODEL_BUILD)/messages_one_bank_eco_read_job1_below.ok: \
+  MODEL_SET = $(ONE_BANK) JOB_STEPS=1 ECO=true CHECK_READ_WAIT=true READ_WAIT_LIMIT=1
+$(MODEL_BUILD)/messages_one_bank_eco_read_job4.ok: \
+  MODEL_SET = $(ONE_BANK) JOB_STEPS=4 ECO=true CHECK_READ_WAIT=true READ_WAIT_LIMIT=3
+$(MODEL_BUILD)/messages_one_bank_eco_read_job4_below.ok: \
+  MODEL_SET = $(ONE_BANK) JOB_STEPS=4 ECO=true CHECK_READ_WAIT=true READ_WAIT_LIMIT=2
 
 # fill wait bound of the ECO, and failing one refusal short
 $(MODEL_BUILD)/messages_eco.ok: MODEL_SET = ECO=true CHECK_FILL_WAIT=true
@@ -43,18 +74,23 @@ $(MODEL_BUILD)/messages_eco_fill_below.ok $(MODEL_BUILD)/pipeline_eco_fill_below
 $(MODEL_BUILD)/messages_starve.ok $(MODEL_BUILD)/pipeline_starve.ok: MODEL_SET = CHECK_FILL_WAIT=true
 $(MODEL_BUILD)/pipeline_starve_long.ok: MODEL_SET = CHECK_FILL_WAIT=true FILL_WAIT_LIMIT=32
 
-# requests refused forever, the ECO case with two generators on one bank of one word
+# requests refused forever, the read loops only with endless jobs
 $(MODEL_BUILD)/messages_fill_loop.ok $(MODEL_BUILD)/pipeline_fill_loop.ok: MODEL_SET = CHECK_FILL_LOOP=true
-$(MODEL_BUILD)/messages_one_bank_eco_read_loop.ok: MODEL_SET = BANKS=1 WORDS=1 ECO=true CHECK_READ_LOOP=true
-$(MODEL_BUILD)/messages_three_read_loop.ok: MODEL_SET = $(THREE) CHECK_READ_LOOP=true
-$(MODEL_BUILD)/messages_three_eco_read_loop.ok: MODEL_SET = $(THREE) ECO=true CHECK_READ_LOOP=true
+$(MODEL_BUILD)/messages_one_bank_eco_endless_read_loop.ok: MODEL_SET = $(ONE_BANK) ECO=true CHECK_READ_LOOP=true
+$(MODEL_BUILD)/messages_three_endless_read_loop.ok: MODEL_SET = $(THREE) CHECK_READ_LOOP=true
+$(MODEL_BUILD)/messages_three_eco_endless_read_loop.ok: MODEL_SET = $(THREE) ECO=true CHECK_READ_LOOP=true
 
 # the loop check passing where a bound holds
-$(MODEL_BUILD)/messages_one_bank_read_loop_free.ok: MODEL_SET = BANKS=1 WORDS=1 CHECK_READ_LOOP=true
-$(MODEL_BUILD)/messages_one_bank_eco_fill_loop_free.ok: MODEL_SET = BANKS=1 WORDS=1 ECO=true CHECK_FILL_LOOP=true
+$(MODEL_BUILD)/messages_one_bank_read_loop_free.ok: MODEL_SET = $(ONE_BANK) CHECK_READ_LOOP=true
+$(MODEL_BUILD)/messages_one_bank_eco_fill_loop_free.ok: MODEL_SET = $(ONE_BANK) ECO=true CHECK_FILL_LOOP=true
+$(MODEL_BUILD)/messages_three_read_loop_free.ok: MODEL_SET = $(THREE) JOB_STEPS=1 CHECK_READ_LOOP=true
+$(MODEL_BUILD)/messages_three_eco_read_loop_free.ok: MODEL_SET = $(THREE) JOB_STEPS=1 ECO=true CHECK_READ_LOOP=true
+$(MODEL_BUILD)/messages_one_bank_eco_read_loop_free.ok: MODEL_SET = $(ONE_BANK) JOB_STEPS=2 ECO=true CHECK_READ_LOOP=true
 
 MODEL_READ_BELOW := $(MODEL_BUILD)/messages_base_read_below.ok $(MODEL_BUILD)/pipeline_base_read_below.ok \
-                    $(MODEL_BUILD)/pipeline_eco_read_below.ok
+                    $(MODEL_BUILD)/pipeline_eco_read_below.ok \
+                    $(patsubst %,$(MODEL_BUILD)/messages_%_below.ok,three_read_job1 three_read_job2 \
+                      three_eco_read_job1 three_eco_read_job2 one_bank_eco_read_job1 one_bank_eco_read_job4)
 MODEL_FILL_BELOW := $(MODEL_BUILD)/messages_eco_fill_below.ok $(MODEL_BUILD)/pipeline_eco_fill_below.ok \
                     $(MODEL_BUILD)/messages_starve.ok $(MODEL_BUILD)/pipeline_starve.ok $(MODEL_BUILD)/pipeline_starve_long.ok
 MODEL_LOOPS := $(patsubst %,$(MODEL_BUILD)/%.ok,$(filter %_loop,$(MODEL_RUNS)))
@@ -111,8 +147,12 @@ $(MODEL_BUILD)/%.ok: $(MODEL_SOURCES) model/model.mk
 	$(MODEL_CC) -std=c11 -O2 -mcx16 -o $(MODEL_BUILD)/$* $(MODEL_BUILD)/$*.c -lpthread
 	@start=$$(date +%s); \
 	status=0; \
-	$(MODEL_BUILD)/$* > $(MODEL_BUILD)/$*.out 2>&1 || status=$$?; \
+	timeout $(MODEL_TIMEOUT) $(MODEL_BUILD)/$* > $(MODEL_BUILD)/$*.out 2>&1 || status=$$?; \
 	seconds=$$(( $$(date +%s) - start )); \
+	if [ $$status -eq 124 ]; then \
+	  echo "model: $* FAILED, no answer in $(MODEL_TIMEOUT) s" >&2; \
+	  exit 1; \
+	fi; \
 	states=$$(sed -n 's/^[[:space:]]*\([0-9]*\) states, .*/\1/p' $(MODEL_BUILD)/$*.out | tail -n 1); \
 	if [ -z '$(MODEL_EXPECT)' ]; then \
 	  if [ $$status -ne 0 ] || ! grep -q 'No error found' $(MODEL_BUILD)/$*.out; then \

@@ -6,6 +6,7 @@ const
   POSITIONS: 2;
   STEPS: TAPS * POSITIONS;
   FILL: GENERATORS;
+  ROUNDS: false;
   ECO: false;
   CHECK_FILL_WAIT: false;
   CHECK_READ_WAIT: false;
@@ -73,6 +74,7 @@ type
     dilation_one: boolean;
     edge: array [generator_t] of boolean;
     counter: array [generator_t] of step_t;
+    ended: array [generator_t] of boolean;
     stall: array [generator_t] of boolean;
     current: array [generator_t] of request_t;
     upcoming: array [generator_t] of request_t;
@@ -96,6 +98,7 @@ var
 
   -- generators
   counter: array [generator_t] of step_t;
+  ended: array [generator_t] of boolean;
   stall: array [generator_t] of boolean;
   current: array [generator_t] of request_t;
   upcoming: array [generator_t] of request_t;
@@ -161,7 +164,7 @@ function presented(g: generator_t; request: request_t): request_t;
 var
   shown: request_t;
 begin
-  if !stall[g] & request.read then
+  if !stall[g] & !ended[g] & request.read then
     shown := request;
   else
     shown.read := false;
@@ -283,6 +286,7 @@ begin
   copy.dilation_one := dilation_one;
   copy.edge := edge;
   copy.counter := counter;
+  copy.ended := ended;
   copy.stall := stall;
   copy.current := current;
   copy.upcoming := upcoming;
@@ -345,6 +349,7 @@ ruleset dilation: boolean; edge_pattern: 0..(1 << GENERATORS) - 1 do
 
     for g: generator_t do
       counter[g] := 0;
+      ended[g] := false;
       stall[g] := false;
       current[g] := step_request(g, 0);
       upcoming[g] := step_request(g, 1 % STEPS);
@@ -417,8 +422,8 @@ ruleset stall_pattern: 0..(1 << GENERATORS) - 1; new_write: 0..BANKS * WORDS * 2
     arbitrate(restructured, grant_restructured, pointer_restructured);
 
     for g: generator_t do
-      advance[g] := !stall[g] & (!step[g].read | grant[step[g].bank][g]);
-      advance_restructured[g] := !stall[g]
+      advance[g] := !stall[g] & !ended[g] & (!step[g].read | grant[step[g].bank][g]);
+      advance_restructured[g] := !stall[g] & !ended[g]
         & (!current[g].read | grant_restructured[current[g].bank][g]);
     end;
     assert grant = grant_restructured "restructured loop grants differently";
@@ -547,6 +552,7 @@ ruleset stall_pattern: 0..(1 << GENERATORS) - 1; new_write: 0..BANKS * WORDS * 2
     -- step counters, the restructured request registers and the reissue count
     for g: generator_t do
       if advance[g] then
+        ended[g] := ROUNDS & counter[g] = STEPS - 1;
         counter[g] := (counter[g] + 1) % STEPS;
         current[g] := upcoming[g];
         upcoming[g] := step_request(g, (counter[g] + 1) % STEPS);
@@ -558,8 +564,18 @@ ruleset stall_pattern: 0..(1 << GENERATORS) - 1; new_write: 0..BANKS * WORDS * 2
 
     pointer := pointer_next;
     fill_win := fill_win_next;
+
+    -- next round
+    if forall g: generator_t do ended[g] end then
+      for g: generator_t do
+        ended[g] := false;
+      end;
+    end;
+
+    -- The stall bit of a generator waiting for the round acts on nothing, so it is held low to
+    -- save states.
     for g: generator_t do
-      stall[g] := pattern_bit(stall_pattern, g);
+      stall[g] := pattern_bit(stall_pattern, g) & !ended[g];
     end;
 
     -- loop check
@@ -634,3 +650,6 @@ cover "zero word reaches the crossbar"
 
 cover "generator finishes a job"
   exists g: generator_t do counter[g] = STEPS - 1 end;
+
+cover "generator waits for the round"
+  !ROUNDS | exists g: generator_t do ended[g] end;

@@ -19,7 +19,8 @@ MODEL_RUNS := messages_base messages_base_read_below messages_starve messages_fi
               messages_one_bank_eco_endless_read_loop \
               messages_one_bank_read_loop_free messages_one_bank_eco_fill_loop_free \
               pipeline_base pipeline_base_read_below pipeline_starve pipeline_starve_long pipeline_fill_loop \
-              pipeline_eco pipeline_eco_read_below pipeline_eco_fill_below
+              pipeline_eco pipeline_eco_read_below pipeline_eco_fill_below \
+              pipeline_round_eco pipeline_round_eco_read_below
 MODEL_MUTANTS := messages_two_grants messages_lost_write messages_lost_zero \
                  messages_stuck_fill pipeline_two_grants pipeline_early_upcoming \
                  pipeline_wrong_register pipeline_lost_write pipeline_early_zero \
@@ -44,6 +45,9 @@ $(MODEL_BUILD)/messages_base_read_below.ok $(MODEL_BUILD)/pipeline_base_read_bel
   MODEL_SET = CHECK_READ_WAIT=true READ_WAIT_LIMIT=0
 $(MODEL_BUILD)/pipeline_eco.ok: MODEL_SET = ECO=true CHECK_READ_WAIT=true READ_WAIT_LIMIT=1 CHECK_FILL_WAIT=true
 $(MODEL_BUILD)/pipeline_eco_read_below.ok: MODEL_SET = ECO=true CHECK_READ_WAIT=true READ_WAIT_LIMIT=0
+$(MODEL_BUILD)/pipeline_round_eco.ok: \
+  MODEL_SET = ROUNDS=true ECO=true CHECK_READ_WAIT=true READ_WAIT_LIMIT=1 CHECK_FILL_WAIT=true
+$(MODEL_BUILD)/pipeline_round_eco_read_below.ok: MODEL_SET = ROUNDS=true ECO=true CHECK_READ_WAIT=true READ_WAIT_LIMIT=0
 
 # read wait bounds with job ends, and each failing one refusal short
 $(MODEL_BUILD)/messages_three_read_job1.ok: MODEL_SET = $(THREE) JOB_STEPS=1 CHECK_READ_WAIT=true READ_WAIT_LIMIT=2
@@ -88,7 +92,7 @@ $(MODEL_BUILD)/messages_three_eco_read_loop_free.ok: MODEL_SET = $(THREE) JOB_ST
 $(MODEL_BUILD)/messages_one_bank_eco_read_loop_free.ok: MODEL_SET = $(ONE_BANK) JOB_STEPS=2 ECO=true CHECK_READ_LOOP=true
 
 MODEL_READ_BELOW := $(MODEL_BUILD)/messages_base_read_below.ok $(MODEL_BUILD)/pipeline_base_read_below.ok \
-                    $(MODEL_BUILD)/pipeline_eco_read_below.ok \
+                    $(MODEL_BUILD)/pipeline_eco_read_below.ok $(MODEL_BUILD)/pipeline_round_eco_read_below.ok \
                     $(patsubst %,$(MODEL_BUILD)/messages_%_below.ok,three_read_job1 three_read_job2 \
                       three_eco_read_job1 three_eco_read_job2 one_bank_eco_read_job1 one_bank_eco_read_job4)
 MODEL_FILL_BELOW := $(MODEL_BUILD)/messages_eco_fill_below.ok $(MODEL_BUILD)/pipeline_eco_fill_below.ok \

@@ -452,11 +452,13 @@ the items they belong to, as they stand at this commit.
        revision were not run on that top.
    * - read wait
      - README, signoff/pending read_wait
-     - No bound with three generators in either revision, nor with the ECO's
-       fill wins at two. A generator whose stall bit is high between its
-       presentations can lose every time, a starvation fault of the arbiter.
-       Whether result collection can stall a generator in that pattern is
-       not known.
+     - Bounded by the round and not within it. A generator whose stall bit
+       is high between its presentations can lose every time until the
+       others have used up most of their jobs, at most 13,825 refusals in
+       the base revision and 19,010 with the ECO at N = 256. The models
+       reach the bound with two and three generators, and four are counted
+       from them. Whether result collection can stall a generator in that
+       pattern is not known.
    * - hold buffers at the top
      - README
      - 3,877 at the fifth pass's hold stage (4,188 on the fourth pass's

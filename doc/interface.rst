@@ -307,9 +307,10 @@ When requests meet
    * - case
      - outcome
    * - two reads of one bank in one cycle
-     - inside the engine; the losing read is presented again, and its wait
-       has no bound under some stall patterns (specification, Read wait);
-       results and their order are unchanged
+     - inside the engine; the losing read is presented again and is granted
+       before its round ends, though under some stall patterns only once the
+       other generators have used up most of their jobs (specification, Read
+       wait); results and their order are unchanged
    * - a fill write and a read on one bank
      - the read goes first and the fill waits while any read wants the bank,
        at dilation 2 and 4 for the rest of a generator's job, so act_tready
@@ -419,4 +420,6 @@ later than the layer timing bound, and the beats of a round's last tap can
 leave with gaps while res_tready stays high. No bound on the added cycles is
 given.
 
-The read wait bound of the ECO revision is given in doc/model_check.rst.
+A read that loses its bank is still granted before its round ends. Fill wins
+add to its wait, and the specification gives the bound (doc/spec.rst, Read
+wait).

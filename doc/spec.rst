@@ -219,20 +219,53 @@ Read wait
 ~~~~~~~~~
 
 The read wait is the number of times one request is refused. Cycles in which
-its generator is stalled present nothing and are not counted. In the design
-the read wait has no bound, in either revision. The pointer of a bank moves
-past a generator that is stalled, so a generator whose stall bit is high
-between its presentations can lose to another generator each time it
-presents. Three generators are enough, with the losing one presenting once in
-three cycles. In the ECO revision a fill win refuses the reads of its bank,
-and with one other generator reading, a generator that presents once in five
-cycles can lose to a fill win each time. A bound holds only with two
-generators, at one refusal, in the base revision, and in the ECO revision
-while both follow the fixed job of the pipeline model.
+its generator is stalled present nothing and are not counted.
 
-This is a starvation fault of the arbiter. It needs result collection to
-stall the losing generator in step with its losses, and whether it can is not
-known. The model results are in doc/model_check.rst.
+A read is refused when another generator is granted its bank or, in the ECO
+revision, when a fill write wins the bank. Round robin alone does not bound
+the wait. The pointer of a bank moves past a generator that is stalled, so a
+generator whose stall bit is high between its presentations can lose every
+time it presents, for as long as the others keep reading the bank. The round
+bounds the wait instead. A generator with a refused read has not ended its
+job, so the round cannot end, and the other generators can take the bank only
+for the steps left in their own jobs.
+
+In the base revision generator g+1 (mod 4) wins over a read of generator g
+only while the pointer points at g+1, which needs g to be the bank's last
+winner. That can happen at the first refusal of a read only. Every later
+refusal is a grant of the bank to generator g+2 or g+3 and uses up one of
+their steps. A read is therefore refused at most 1 + S2 + S3 times, where S2
+and S3 are the steps left in the jobs of g+2 and g+3 at its first refusal.
+
+In the ECO revision a fill win refuses the read too, and the pointer stays. A
+fill write is refused only in a cycle in which a read is granted its bank, and
+it wins after four refusals. During one read wait there is at most one win
+that counts refusals from before the wait, and one more for every four grants
+of the bank to the other generators. A read is then refused at most 2 + S2 +
+S3 + floor((S1 + S2 + S3)/4) times, with S1 the steps left in the job of g+1.
+
+.. list-table:: Read wait bound with full jobs of S steps
+   :header-rows: 1
+
+   * - revision
+     - refusals
+     - at N = 256 (S = 6,912)
+   * - base
+     - 2S + 1
+     - 13,825
+   * - ECO
+     - 2S + 2 + floor(3S/4)
+     - 19,010
+
+A job has 27 sweeps of max(N, MIN_SWEEP) steps, so S is at most 6,912.
+
+No read waits past the end of its round, so no generator starves. Within a
+round the arbiter is not fair. A generator whose stall bit is high between its
+presentations can lose its bank at every presentation for most of the other
+jobs, and whether result collection can stall a generator in step with its
+losses is not known. The messages model reaches these bounds exactly with two
+and three generators, and the count above carries them to four
+(doc/model_check.rst).
 
 Fill wait
 ~~~~~~~~~
@@ -903,7 +936,7 @@ the bank's ports. A generator that lags the others can still read the bank in
 the cycle after another generator's last step. A win registered in that last
 step then refuses the lagging read, as any win does.
 
-The read wait bound of the ECO revision is given in doc/model_check.rst.
+The read wait bound of the ECO revision is given under Read wait.
 
 Effect on a running layer
 ~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -126,7 +126,7 @@ Closed:
 
 Open (signoff/pending has each with its figure):
 - the ECO engine: signoff/hadar_dce_eco.toml was not run on the top of the fifth pass, so the ECO revision is not signed off at the engine level (the ECO bank is); its hand-off is not built at this layout either;
-- the read wait has no bound with three generators in either revision (four are argued, not modelled), nor with the ECO's fill wins at two: a generator whose stall bit is high between its presentations can lose every time (doc/spec.rst, Read wait). This is a starvation fault of the arbiter; whether result collection can stall a generator in that pattern is not known;
+- the read wait is bounded by the round and not within it: a generator whose stall bit is high between its presentations can lose every time until the others have used up most of their jobs, at most 13,825 refusals in the base revision and 19,010 with the ECO at N = 256 (doc/spec.rst, Read wait). The model reaches the bound with two and three generators, four are counted from them, and whether result collection can stall a generator in that pattern is not known;
 - the top's hold buffers: 3,877 at the fifth pass's hold stage (4,188 on the fourth pass's top), most on scan hops between registers on different clock taps and on stream inputs with a zero minimum delay. Ordering the chains by tap would remove an estimated 1,300, not yet built;
 - the ECO: its synthesis adds 52 logic gates and 26 buffers to the arbiter (78 against the requirement's 60, make eco-synth); its patch puts three gates where the plan reserved one, and its routed loop slack at SS is +68.6 ps at the generators and +215.2 ps at the bank address registers against the base's routed +119.3 and +239.0 ps, so it spends 50.7 and 23.8 ps of the 100 ps kept (eco/README.md);
 - release 1.0: no clean `make signoff` of both revisions and no `signoff run --release` has been made at this RTL;

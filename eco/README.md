@@ -350,7 +350,9 @@ generators' slack misses the loop report's 100 ps margin.
   not derived apart from them.
 - The FIFO depth of four in out_of_step is the bench's own and not that of
   result collection in the top.
-- The read wait bound of the ECO revision is not given yet.
+- The read wait bound of the ECO revision (doc/spec.rst, Read wait) is modelled
+  with two and three generators only. The four-generator figure is counted
+  from them.
 - eco/cut_ends.py finds cuts at gcell lines only. A wire end elsewhere on a
   pin whose access points all lie across a worker's edge would stop the
   router the same way, and the DEF does not show the access points to check

@@ -32,6 +32,13 @@ granted operations into the bank address registers, lets the macros act on
 the previous contents, hands read words and zero words to the tiles and
 chooses the stall bits of the next cycle.
 
+A generator's job never ends unless ``JOB_STEPS`` is set. With ``JOB_STEPS``
+above zero each generator counts its steps, granted reads and steps without a
+read alike. After its last step it presents nothing, whatever its stall bit,
+until every generator has ended its job. The clock at which the last one ends
+starts the next round, and all generators present again in the next cycle.
+The fill writer has no slab end and may present a write in any cycle.
+
 Every message that arrives where it is not expected stops the run with an
 error. Examples are a second request from one generator in a cycle, a reply
 to a requester that did not ask, a reply from a bank that was not asked, a
@@ -54,7 +61,11 @@ Each generator walks a job of two positions with two taps each. Step ``k``
 reads bank ``generator XOR tap mask`` at word ``position mod 2``. At dilation 1
 the tap mask is the tap number, and at other dilations it is zero. An edge tile
 has no read on its first step. The dilation and the edge tiles are chosen at
-reset, which gives eight jobs. The job repeats.
+reset, which gives eight jobs. The job repeats. With ``ROUNDS`` set, a
+generator that has taken the last step of its job presents nothing until both
+have done so, and both start the job again in the same cycle. The restructured
+registers already hold the first two steps of the next job, since it is the
+same job.
 
 The model holds the registered stall bit, the step counter, the request, the
 compare against each bank, the round-robin grant and pointer update, the
@@ -89,6 +100,10 @@ Constants at the top of each model select what is checked.
      - checks that a fill write is refused at most ``FILL_WAIT_LIMIT`` times (4 unless a run sets it)
    * - ``CHECK_READ_LOOP``, ``CHECK_FILL_LOOP``
      - looks for a loop in which a read, or the fill write, is refused and never granted
+   * - ``JOB_STEPS``
+     - steps in each generator's job in the messages model, 0 for jobs that never end
+   * - ``ROUNDS``
+     - true in the pipeline model for generators that wait for each other at the end of the job
    * - ``GENERATORS``, ``BANKS``, ``WORDS``
      - model size
 
@@ -170,9 +185,10 @@ Properties
 
 Cover statements make sure that reads collide, that a fill write is refused,
 that a checked wait reaches its limit, that a fill write wins outright in the
-ECO revision, that a written one comes back from a read and that zero words
-reach the crossbar. Rumur reports a cover that is never reached as an error.
-A run that passes a wait bound of N therefore also shows a wait of exactly N.
+ECO revision, that a written one comes back from a read, that zero words
+reach the crossbar and, with job ends, that a generator waits for the round.
+Rumur reports a cover that is never reached as an error. A run that passes a
+wait bound of N therefore also shows a wait of exactly N.
 
 The deadlock check is weak in both models. A generator may always step without
 a read and the fill writer may always stay idle, so a state without a way out
@@ -192,18 +208,22 @@ The loop check shows an unbounded wait directly. At the end of a cycle in
 which the chosen requester was refused, the clock rule (the cycle rule in the
 pipeline model) may copy the whole model state into a mark. The wait counters
 are left out of the copy, and so is the fill age in the base revision,
-because no rule reads them. A grant to the marked requester drops the mark. If the state at the end of a later cycle that
-refused it again equals the mark, the run stops with ``request refused in a
+because no rule reads them. A grant to the marked requester drops the mark.
+If the state at the end of a later cycle that refused it again equals the mark, the run stops with ``request refused in a
 loop``. The cycles between the mark and that point can then repeat forever
 with the same inputs, and the requester is refused in every pass and never
 granted. Every such loop passes the end of a cycle that refuses the
 requester, so marking only there loses none of them. The mark doubles the
 state vector of every run, but it adds states only where a loop check is on.
 
+With job ends the step counts are part of the copy. They only grow within a
+round, and the round cannot end while the marked generator holds a refused
+read, so a read loop can close only with endless jobs.
+
 Running
 -------
 
-``make model`` runs the nineteen runs of the results table below.
+``make model`` runs the 36 runs of the results table below.
 ``make model-mutants`` runs the deliberately broken models. Without the top
 Makefile, ``make -f model/model.mk model`` does the same from the repository
 root. A target fails when rumur or the C compiler is missing.
@@ -218,19 +238,24 @@ with ``did not fail with: request refused in a loop`` (tried at commit
 e658cc8 with ``MODEL_SET`` and ``MODEL_BUILD`` given to make).
 
 Each run generates ``build/model/NAME.m``, ``NAME.c``, the verifier ``NAME``
-and its output ``NAME.out``. The verifiers of the passing runs use four
-threads. The runs that must find a counterexample use one thread, because
-only then is the search strictly breadth first and the printed trace the
-shortest.
+and its output ``NAME.out``. The verifiers of the passing runs use
+``MODEL_THREADS`` threads, four unless the environment sets it. The runs that
+must find a counterexample use one thread, because only then is the search
+strictly breadth first and the printed trace the shortest.
+
+A verifier that has not answered after ``MODEL_TIMEOUT`` seconds (1,800) is
+stopped, and its target fails whatever the run expects. With
+``MODEL_TIMEOUT=2`` given to make, ``messages_three_read_job2`` failed with
+``no answer in 2 s``.
 
 Results
 -------
 
-The figures below come from ``make -f model/model.mk model`` at commit
-5d5ec79, with rumur 2025.02.02 and GCC 12.4 on a 15-core machine, one run
-after another, and the two loop-free runs from the same target at commit
-e6ff9ff. A time is the wall time of the verifier. The whole target took 23
-minutes at 5d5ec79 and 20 minutes at e6ff9ff, with the same state counts.
+The figures below come from ``make model`` at commit 2118f96, with rumur
+2025.02.02 and GCC 12.4 on a 15-core machine that was running a place and
+route job beside the models. The runs went one after another, at the lowest
+priority and with ``MODEL_THREADS=2``. A time is the wall time of the verifier.
+The whole target took 33 minutes.
 
 .. list-table:: Configurations
    :header-rows: 1
@@ -262,11 +287,13 @@ minutes at 5d5ec79 and 20 minutes at e6ff9ff, with the same state counts.
      - 2
 
 A bound is a number of refusals of one request. A loop run has no bound and
-is reported as "none". The two loop-free runs show the loop check passing
-where a bound holds (one refusal and four), so that a loop run does not stop
-on every mark.
+is reported as "none". The loop-free runs show the loop check passing where a
+bound holds, so that a loop run does not stop on every mark.
 
-.. list-table:: Wait bounds
+Endless jobs
+~~~~~~~~~~~~
+
+.. list-table:: Runs with endless jobs
    :header-rows: 1
 
    * - Run
@@ -284,7 +311,7 @@ on every mark.
      - 1
      - holds
      - 10,772,920
-     - 49 s
+     - 85 s
    * - ``messages_base_read_below``
      - base
      - M2
@@ -300,7 +327,7 @@ on every mark.
      - 1
      - holds
      - 613,716
-     - 68 s
+     - 94 s
    * - ``pipeline_base_read_below``
      - base
      - P2
@@ -309,14 +336,14 @@ on every mark.
      - fails, as required
      - 5,016
      - 0 s
-   * - ``messages_three_read_loop``
+   * - ``messages_three_endless_read_loop``
      - base
      - M3
      - read wait
      - none
      - refusal loop found
      - 2,702,791
-     - 44 s
+     - 43 s
    * - ``pipeline_eco``
      - ECO
      - P2
@@ -324,7 +351,7 @@ on every mark.
      - 1 and 4
      - both hold
      - 684,916
-     - 79 s
+     - 108 s
    * - ``pipeline_eco_read_below``
      - ECO
      - P2
@@ -333,22 +360,22 @@ on every mark.
      - fails, as required
      - 5,016
      - 0 s
-   * - ``messages_one_bank_eco_read_loop``
+   * - ``messages_one_bank_eco_endless_read_loop``
      - ECO
      - M1
      - read wait
      - none
      - refusal loop found
      - 2,370,796
-     - 29 s
-   * - ``messages_three_eco_read_loop``
+     - 22 s
+   * - ``messages_three_eco_endless_read_loop``
      - ECO
      - M3
      - read wait
      - none
      - refusal loop found
      - 2,745,567
-     - 53 s
+     - 40 s
    * - ``messages_starve``
      - base
      - M2
@@ -356,7 +383,7 @@ on every mark.
      - 4
      - fails, as required
      - 9,728,868
-     - 168 s
+     - 149 s
    * - ``pipeline_starve``
      - base
      - P2
@@ -364,7 +391,7 @@ on every mark.
      - 4
      - fails, as required
      - 42,616
-     - 4 s
+     - 2 s
    * - ``pipeline_starve_long``
      - base
      - P2
@@ -372,7 +399,7 @@ on every mark.
      - 32
      - fails, as required
      - 902,724
-     - 324 s
+     - 219 s
    * - ``messages_fill_loop``
      - base
      - M2
@@ -380,7 +407,7 @@ on every mark.
      - none
      - refusal loop found
      - 2,698,053
-     - 37 s
+     - 30 s
    * - ``pipeline_fill_loop``
      - base
      - P2
@@ -388,7 +415,7 @@ on every mark.
      - none
      - refusal loop found
      - 520,460
-     - 117 s
+     - 79 s
    * - ``messages_eco``
      - ECO
      - M2
@@ -396,7 +423,7 @@ on every mark.
      - 4
      - holds
      - 11,618,544
-     - 53 s
+     - 83 s
    * - ``messages_one_bank_read_loop_free``
      - base
      - M1
@@ -404,7 +431,7 @@ on every mark.
      - no loop
      - no loop found
      - 621,375
-     - 2 s
+     - 3 s
    * - ``messages_one_bank_eco_fill_loop_free``
      - ECO
      - M1
@@ -412,7 +439,7 @@ on every mark.
      - no loop
      - no loop found
      - 912,615
-     - 3 s
+     - 4 s
    * - ``messages_eco_fill_below``
      - ECO
      - M2
@@ -420,7 +447,7 @@ on every mark.
      - 3
      - fails, as required
      - 8,612,092
-     - 149 s
+     - 121 s
    * - ``pipeline_eco_fill_below``
      - ECO
      - P2
@@ -430,30 +457,296 @@ on every mark.
      - 8,584
      - 1 s
 
-The read wait bound is one refusal with two generators in the base revision,
-in both models, and in the ECO revision of the pipeline model. Zero fails in
-each. With three generators there is no bound in either revision, and the ECO
-revision of the messages model has none with two generators either. The fill
-wait of the base revision has no bound in either model, and in the ECO
-revision it is four refusals in both, with three failing.
+With endless jobs the read wait bound is one refusal with two generators in
+the base revision, in both models, and in the ECO revision of the pipeline
+model. Zero fails in each. With three generators there is no bound in either
+revision, and the ECO revision of the messages model has none with two
+generators either. The fill wait of the base revision has no bound in either
+model, and in the ECO revision it is four refusals in both, with three
+failing.
 
 The ECO loop with two generators was found in M1, not M2. M2 holds every run
 of M1, with both requesters on bank 0 word 0 and bank 1 idle, so the loop is
 one of M2 too. A loop search in M2 itself, with the model of commit e6ff9ff,
-was stopped after 10 minutes at 45.6 million states without an answer. Before the loop check the two
-runs then listed as misses showed these faults as failed bounds of two,
-``messages_eco_read_wait`` in M2 (12,940,420 states, 206 s) and
-``messages_three_read_wait`` in M3 (1,512,789 states, 26 s), both run again
-at commit c2c4b95.
+was stopped after 10 minutes at 45.6 million states without an answer. Before
+the loop check the two runs then listed as misses showed these faults as
+failed bounds of two, ``messages_eco_read_wait`` in M2 (12,940,420 states,
+206 s) and ``messages_three_read_wait`` in M3 (1,512,789 states, 26 s), both
+run again at commit c2c4b95.
 
-A state of M2 takes 366 bits and one of P2 282 bits, about half of each
-being the mark. The largest runs peaked at 660 MB (``messages_starve``, one
-thread) and 760 MB (``messages_eco``, four threads) resident.
+Job ends
+~~~~~~~~
+
+.. list-table:: Read wait runs with job ends
+   :header-rows: 1
+
+   * - Run
+     - Revision
+     - Configuration
+     - Job steps
+     - Bound
+     - Result
+     - States
+     - Time
+   * - ``messages_three_read_job1``
+     - base
+     - M3
+     - 1
+     - 2
+     - holds
+     - 961,556
+     - 10 s
+   * - ``messages_three_read_job1_below``
+     - base
+     - M3
+     - 1
+     - 1
+     - fails, as required
+     - 7,174
+     - 0 s
+   * - ``messages_three_read_job2``
+     - base
+     - M3
+     - 2
+     - 3
+     - holds
+     - 6,182,894
+     - 68 s
+   * - ``messages_three_read_job2_below``
+     - base
+     - M3
+     - 2
+     - 2
+     - fails, as required
+     - 1,136,153
+     - 18 s
+   * - ``messages_three_read_loop_free``
+     - base
+     - M3
+     - 1
+     - no loop
+     - no loop found
+     - 2,827,102
+     - 29 s
+   * - ``messages_three_eco_read_job1``
+     - ECO
+     - M3
+     - 1
+     - 3
+     - holds
+     - 1,123,776
+     - 13 s
+   * - ``messages_three_eco_read_job1_below``
+     - ECO
+     - M3
+     - 1
+     - 2
+     - fails, as required
+     - 865,543
+     - 19 s
+   * - ``messages_three_eco_read_job2``
+     - ECO
+     - M3
+     - 2
+     - 5
+     - holds
+     - 7,998,877
+     - 84 s
+   * - ``messages_three_eco_read_job2_below``
+     - ECO
+     - M3
+     - 2
+     - 4
+     - fails, as required
+     - 7,994,897
+     - 167 s
+   * - ``messages_three_eco_read_loop_free``
+     - ECO
+     - M3
+     - 1
+     - no loop
+     - no loop found
+     - 17,829,199
+     - 175 s
+   * - ``messages_one_bank_eco_read_job1``
+     - ECO
+     - M1
+     - 1
+     - 2
+     - holds
+     - 68,157
+     - 0 s
+   * - ``messages_one_bank_eco_read_job1_below``
+     - ECO
+     - M1
+     - 1
+     - 1
+     - fails, as required
+     - 55,617
+     - 1 s
+   * - ``messages_one_bank_eco_read_job4``
+     - ECO
+     - M1
+     - 4
+     - 3
+     - holds
+     - 1,053,809
+     - 6 s
+   * - ``messages_one_bank_eco_read_job4_below``
+     - ECO
+     - M1
+     - 4
+     - 2
+     - fails, as required
+     - 1,049,540
+     - 14 s
+   * - ``messages_one_bank_eco_read_loop_free``
+     - ECO
+     - M1
+     - 2
+     - no loop
+     - no loop found
+     - 1,611,776
+     - 10 s
+   * - ``pipeline_round_eco``
+     - ECO
+     - P2
+     - 4
+     - 1, and 4 for the fill wait
+     - both hold
+     - 431,152
+     - 73 s
+   * - ``pipeline_round_eco_read_below``
+     - ECO
+     - P2
+     - 4
+     - 0
+     - fails, as required
+     - 5,016
+     - 0 s
+
+With job ends every read wait has a bound, and the loop check passes where it
+found the endless-job loops. In the messages model with one bank and jobs of J
+steps the bounds are the following.
+
+.. list-table:: Read wait bound with jobs of J steps
+   :header-rows: 1
+
+   * - Generators
+     - Revision
+     - Bound
+     - J = 1
+     - J = 2
+     - J = 3
+     - J = 4
+   * - 2
+     - base
+     - 1
+     - 1
+     - 1
+     - 1
+     - 1
+   * - 2
+     - ECO
+     - 2 + floor(J/4)
+     - 2
+     - 2
+     - 2
+     - 3
+   * - 3
+     - base
+     - J + 1
+     - 2
+     - 3
+     - 4
+     -
+   * - 3
+     - ECO
+     - J + 2 + floor(J/2)
+     - 3
+     - 5
+     - 6
+     -
+
+The two-generator bound of the base revision is that of ``messages_base``,
+which holds for any job. The other figures come from the runs above and from
+single runs of the same model outside ``make model``, listed below. Each of
+those passed at its bound, so its cover shows a wait of exactly that length
+and one refusal less must fail.
+
+.. list-table:: Single runs outside make model
+   :header-rows: 1
+
+   * - Generators
+     - Revision
+     - J
+     - Bound
+     - States
+     - Time
+   * - 3
+     - base
+     - 3
+     - 4
+     - 26,426,413
+     - 296 s
+   * - 3
+     - ECO
+     - 3
+     - 6
+     - 36,787,258
+     - 399 s
+   * - 2
+     - ECO
+     - 2
+     - 2
+     - 236,888
+     - 2 s
+   * - 2
+     - ECO
+     - 3
+     - 2
+     - 549,794
+     - 4 s
+   * - 2
+     - ECO
+     - 5
+     - 3
+     - 1,766,084
+     - 11 s
+   * - 2
+     - ECO
+     - 8
+     - 4
+     - 5,192,741
+     - 34 s
+
+They used the rules of commit eab4631 and two threads. The runs of three steps
+with three generators take about five minutes or more, so ``make model`` stops
+at two steps.
+
+Each figure is the count of the specification (Read wait) with the steps of
+the other generators. With three generators, generator g+2 is the one before
+g, and with two, g+1 is the only other one. In the base revision one refusal
+comes from g+1 and every further one takes a step of g+2. In the ECO revision
+fill wins add one win from an age built before the wait and one for every four
+grants to the others.
+
+The pipeline model with ``ROUNDS`` keeps the ECO read wait of one refusal and
+the fill wait of four with two generators.
+
+A state of M2 takes 370 bits and one of P2 290 bits, about half of
+each being the mark. The largest runs peaked at 660 MB (``messages_starve``,
+one thread) and 760 MB (``messages_eco``, four threads) resident at commit
+5d5ec79.
 
 Loop checks that must pass in M2 and P2 were tried and stopped after 10
 minutes without an answer: the base read loop and the ECO fill loop in P2
 (1.3 and 1.8 million states) and the ECO fill loop in M2 (41 million states).
-Only M1 has passing loop runs.
+The loop check with three generators and jobs of two steps was stopped after
+10 minutes at 68.8 million states, so the loop-free runs with three
+generators use jobs of one step. A pipeline run with three generators and
+``ROUNDS`` fails a read wait limit of 1 and of 2, and at a limit of 3 it was
+stopped after five minutes at 3.6 million states without an answer.
 
 Broken models
 ~~~~~~~~~~~~~
@@ -556,11 +849,11 @@ the state equals the mark. The loop is one pass of the job, with the write
 refused in each of its four cycles. ``pipeline_starve_long`` shows the same
 case as a wait of 33 refusals, from cycle 0 to cycle 32, with no stall.
 
-Read refused in a loop, three generators
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Read refused in a loop, three generators, endless jobs
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``messages_three_read_loop`` and ``messages_three_eco_read_loop`` print the
-same trace. The fill writer stays idle throughout.
+``messages_three_endless_read_loop`` and
+``messages_three_eco_endless_read_loop`` print the same trace. The fill writer stays idle throughout.
 
 #. Cycle 0. Generators 0 and 1 read the bank and generator 2 steps without a
    read. Generator 0 wins, the pointer moves to generator 1 and generator 1 is
@@ -574,15 +867,15 @@ same trace. The fill writer stays idle throughout.
 
 Cycles 1 to 3 can repeat forever. Generator 1 presents once every three cycles
 and loses every time, because while it is stalled the pointer moves past it
-to the next winner. The arbiter of dce_bank moves its turn the same way. A
-fourth generator that presents nothing changes no grant in this loop, so the
-design with four generators has it too in either revision. That step is
-argued here and was not run.
+to the next winner. The arbiter of dce_bank moves its turn the same way.
+Every pass takes a step of generators 0 and 2, so the loop lasts only while
+their jobs do. With job ends generator 1 is granted at the latest once both
+have ended theirs.
 
-Read refused in a loop, ECO revision, two generators
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Read refused in a loop, ECO revision, two generators, endless jobs
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``messages_one_bank_eco_read_loop`` uses one bank of one word.
+``messages_one_bank_eco_endless_read_loop`` uses one bank of one word.
 
 #. Cycles 0 to 2. Generator 0 reads the bank and wins, generator 1 steps
    without a read, and a fill write presented in cycle 0 is refused three
@@ -603,6 +896,51 @@ Cycles 5 to 9 can repeat forever. Generator 0 presents once every five cycles
 and loses to a fill win each time, although the pointer points at it
 throughout. The pipeline model does not reach this case, because there no
 generator reads one bank in four cycles running while the other waits for it.
+Each fill win takes four steps of generator 1, so with job ends the loop
+stops when generator 1 ends its job.
+
+Read wait with job ends
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``messages_three_read_job2_below`` stops when generator 2 is refused a third
+time. The fill writer stays idle.
+
+#. Cycle 0. All three generators read the bank. Generator 0 wins and the
+   other two are refused.
+#. Cycle 1. Generator 0 is stalled. Generator 1 wins against generator 2,
+   and the pointer moves to generator 2.
+#. Cycle 2. Generators 1 and 2 are stalled. Generator 0 reads the bank, wins
+   and ends its job, and the pointer moves to generator 1.
+#. Cycle 3. Generator 1 wins against generator 2 a third time and ends its
+   job.
+
+Generator 2 is then alone and wins in cycle 4. Its first refusal came from
+generator 0, the one after it, and the other two from generator 1, one for
+each step of its job.
+
+``messages_three_eco_read_job2_below`` stops when generator 0 is refused a
+fifth time.
+
+#. Cycles 0 to 3, two rounds. Generator 0 reads the bank and wins in every
+   cycle, and generators 1 and 2 step without a read. A fill write presented
+   in cycle 0 is refused four times, and its win is registered.
+#. Cycle 4, the third round. Generators 1 and 2 are stalled. The fill write
+   wins and refuses the new read of generator 0.
+#. Cycle 5. Generator 2 is stalled. Generator 1 reads the bank and wins
+   against generator 0, as the pointer still points at it. A new fill write
+   is refused.
+#. Cycle 6. Generator 1 is stalled. Generator 2 wins against generator 0, and
+   the pointer moves to generator 0. The write is refused again.
+#. Cycle 7. Generators 0 and 2 are stalled. Generator 1 wins and ends its
+   job, and the pointer moves to generator 2. The write is refused a third
+   time.
+#. Cycle 8. Generator 2 wins against generator 0 and ends its job. The write
+   is refused a fourth time and its win is registered.
+#. Cycle 9. The fill write wins and refuses generator 0 a fifth time.
+
+Generator 0 is then alone and wins in cycle 10. The grants of cycles 5, 6
+and 8 both refuse it and age the second fill write, and the grant of cycle 7
+ages the write while generator 0 is stalled.
 
 Bounds one refusal short
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -613,6 +951,10 @@ Bounds one refusal short
   trace. At dilation 1 generator 0 is stalled in cycle 1 while generator 1
   advances, and in cycle 2 both read bank 1. Generator 0 wins and generator 1
   is refused once.
+* The other runs with job ends that stop one refusal short follow the same
+  pattern as the two traces above, with fewer steps.
+  ``pipeline_round_eco_read_below`` prints the trace of
+  ``pipeline_eco_read_below``, which ends before any job does.
 * ``messages_eco_fill_below`` and ``pipeline_eco_fill_below``. Generator 0
   reads bank 0 in cycles 0 to 3 and wins each time. A fill write to bank 0
   presented in cycle 0 is refused four times, and its win is registered at the
@@ -623,20 +965,27 @@ What the models leave out
 
 * Sizes are two generators, two banks of two words and one-bit data, against
   four generators and eight banks of 256 words. The three-generator runs and
-  the ECO loop with two generators use the messages model with one bank of
-  one word.
+  the ECO read wait runs with two generators use the messages model with one
+  bank of one word. No run has four generators. The four-generator read wait
+  bound of the specification is counted from the runs with two and three.
+* Jobs in the messages model have one to four steps in ``make model`` and up
+  to eight in the single runs, against 27 sweeps of at least 8 steps in the
+  design. The bound grows with the job length as the count predicts for every
+  length that was run, and longer jobs are argued, not run. Runs of three
+  steps with three generators take five minutes or more and are left out of
+  ``make model``.
 * Data is tracked for one word. An address mix-up between two words of a bank
   in the RTL would not show here.
-* The messages model lets every step read any word. The pipeline model has a
-  single job shape of four steps that repeats. Neither loads a new job, and
-  neither models job ends, reset during operation or the slab order of the
-  fill writer, which may write any word at any time. A round end, at which a
-  generator waits for the others and presents nothing, is therefore not seen
-  to end any wait.
+* The messages model lets every step read any word, and every job of a
+  round has the same number of steps. The pipeline model has a single job
+  shape of four steps that repeats, and it waits for the round only with
+  ``ROUNDS``. Neither loads a new job with other parameters, and neither
+  models a round queue, reset during operation or the slab order and slab
+  end of the fill writer, which may write any word at any time.
 * The stall bits are free inputs. Result collection itself is not modelled.
   In the design a stall bit is high only while its tile is ahead of the
   others, and whether result collection can produce the stall patterns of the
-  read loops above is not checked.
+  long read waits above is not checked.
 * The messages model returns read words two cycles after the grant. Only the
   pipeline model has the full latency.
 * The crossbar is 2-to-2 and routes by the owner that travels with each
@@ -644,7 +993,7 @@ What the models leave out
 * Rumur liveness properties are not used (see Loop check). A loop run shows
   that one input sequence refuses a request forever. A wait bound that holds
   shows that no input sequence refuses one request more often.
-* The pipeline model has no three-generator run.
+* The pipeline model has no three-generator run that ends (see Results).
 
 Decisions for the specification
 -------------------------------
@@ -678,8 +1027,8 @@ choice given here.
    * - ECO age
      - The age counts refusals of the current write and clears on its grant. The win bit is set at the end of a cycle in which a write of age 3 is refused, and the write is granted in the next cycle, after four refusals.
    * - Read wait bound
-     - Counted in refused presentations of one request, with stalled cycles left out. One refusal with two generators in the base revision. No bound with three generators in either revision, nor with two in the ECO revision of the messages model, as shown above. The specification states the read wait with this result.
+     - Counted in refused presentations of one request, with stalled cycles left out. With endless jobs, one refusal with two generators in the base revision, and no bound with three generators in either revision, nor with two in the ECO revision of the messages model. With job ends, bounded by the steps left in the other generators' jobs, as given above. The specification states the read wait with this result.
    * - Fill wait
      - Unbounded in the base revision, as shown above, which the requirements accept. Four refusals with the ECO.
    * - Next job and the restructured loop
-     - Not modelled. When a job starts, both request registers must be loaded from the new job, and the request after next that is computed in the last two steps of a job must come from the parameters of the job that follows, or the generator must wait.
+     - Modelled only for a job that starts again with the same parameters (``ROUNDS``). When a job starts, both request registers must be loaded from the new job, and the request after next that is computed in the last two steps of a job must come from the parameters of the job that follows, or the generator must wait.

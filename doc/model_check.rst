@@ -626,7 +626,8 @@ Job ends
      - 0 s
 
 With job ends every read wait has a bound, and the loop check passes where it
-found the endless-job loops. In the messages model with one bank and jobs of J
+found the endless-job loops. Each loop-free run with job ends has the settings
+of an endless-job run that finds its loop, apart from ``JOB_STEPS``. In the messages model with one bank and jobs of J
 steps the bounds are the following.
 
 .. list-table:: Read wait bound with jobs of J steps
@@ -793,9 +794,13 @@ the message in the table, and the target fails if the edit does not apply.
    * - ``pipeline_late_win``
      - the ECO win is registered when the write has waited four cycles
      - fill wait bound
+   * - ``messages_early_round``
+     - the next round starts when one generator has ended its job, in the run of ``messages_three_read_job2``
+     - read wait bound
 
-All eleven failed as required at commit 5d5ec79 (``make -f model/model.mk
-model-mutants``, one thread a run).
+All twelve failed as required at commit @MUTCOMMIT@ (``make model-mutants``,
+two threads a run, and one for ``messages_early_round``, which stops after
+5,663,729 states in about two minutes).
 
 Counterexamples
 ---------------

@@ -24,7 +24,7 @@ MODEL_RUNS := messages_base messages_base_read_below messages_starve messages_fi
 MODEL_MUTANTS := messages_two_grants messages_lost_write messages_lost_zero \
                  messages_stuck_fill pipeline_two_grants pipeline_early_upcoming \
                  pipeline_wrong_register pipeline_lost_write pipeline_early_zero \
-                 pipeline_wrong_step pipeline_late_win
+                 pipeline_wrong_step pipeline_late_win messages_early_round
 
 .PHONY: model model-mutants
 
@@ -129,6 +129,11 @@ $(MODEL_BUILD)/pipeline_wrong_step.ok: MODEL_EXPECT = step reaches its tile out 
 $(MODEL_BUILD)/pipeline_late_win.ok: MODEL_SET = ECO=true CHECK_FILL_WAIT=true
 $(MODEL_BUILD)/pipeline_late_win.ok: MODEL_EDIT = s/fill.age = FILL_WIN_AGE - 1 then/fill.age = FILL_WIN_AGE then/
 $(MODEL_BUILD)/pipeline_late_win.ok: MODEL_EXPECT = invariant "fill wait bounded" failed
+$(MODEL_BUILD)/messages_early_round.ok: MODEL_SET = $(THREE) JOB_STEPS=2 CHECK_READ_WAIT=true READ_WAIT_LIMIT=3
+$(MODEL_BUILD)/messages_early_round.ok: \
+  MODEL_EDIT = s/JOB_STEPS > 0 \& forall g: generator_t do job_ended(g) end;/JOB_STEPS > 0 \& exists g: generator_t do job_ended(g) end;/
+$(MODEL_BUILD)/messages_early_round.ok: MODEL_EXPECT = invariant "read wait bounded" failed
+$(MODEL_BUILD)/messages_early_round.ok: MODEL_THREADS = 1
 
 # A run with MODEL_EXPECT must fail with that message; any other run must finish without error.
 $(MODEL_BUILD)/%.ok: $(MODEL_SOURCES) model/model.mk

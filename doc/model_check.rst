@@ -207,14 +207,15 @@ one wait of that length only, however large the bound.
 The loop check shows an unbounded wait directly. At the end of a cycle in
 which the chosen requester was refused, the clock rule (the cycle rule in the
 pipeline model) may copy the whole model state into a mark. The wait counters
-are left out of the copy, and so is the fill age in the base revision,
-because no rule reads them. A grant to the marked requester drops the mark.
-If the state at the end of a later cycle that refused it again equals the mark, the run stops with ``request refused in a
-loop``. The cycles between the mark and that point can then repeat forever
-with the same inputs, and the requester is refused in every pass and never
-granted. Every such loop passes the end of a cycle that refuses the
-requester, so marking only there loses none of them. The mark doubles the
-state vector of every run, but it adds states only where a loop check is on.
+are left out of the copy, and so is the fill age in the base revision, because
+no rule reads them. A grant to the marked requester drops the mark. If the
+state at the end of a later cycle that refused it again equals the mark, the
+run stops with ``request refused in a loop``. The cycles between the mark and
+that point can then repeat forever with the same inputs, and the requester is
+refused in every pass and never granted. Every such loop passes the end of a
+cycle that refuses the requester, so marking only there loses none of them.
+The mark doubles the state vector of every run, but it adds states only where
+a loop check is on.
 
 With job ends the step counts are part of the copy. They only grow within a
 round, and the round cannot end while the marked generator holds a refused
@@ -627,8 +628,8 @@ Job ends
 
 With job ends every read wait has a bound, and the loop check passes where it
 found the endless-job loops. Each loop-free run with job ends has the settings
-of an endless-job run that finds its loop, apart from ``JOB_STEPS``. In the messages model with one bank and jobs of J
-steps the bounds are the following.
+of an endless-job run that finds its loop, apart from ``JOB_STEPS``. In the
+messages model with one bank and jobs of J steps the bounds are the following.
 
 .. list-table:: Read wait bound with jobs of J steps
    :header-rows: 1
@@ -670,10 +671,10 @@ steps the bounds are the following.
      -
 
 The two-generator bound of the base revision is that of ``messages_base``,
-which holds for any job. The other figures come from the runs above and from
-single runs of the same model outside ``make model``, listed below. Each of
-those passed at its bound, so its cover shows a wait of exactly that length
-and one refusal less must fail.
+which the count gives for any job. The other figures come from the runs above
+and from single runs of the same model outside ``make model``, listed below.
+Each of those passed at its bound, so its cover shows a wait of exactly that
+length and one refusal less must fail.
 
 .. list-table:: Single runs outside make model
    :header-rows: 1
@@ -858,7 +859,8 @@ Read refused in a loop, three generators, endless jobs
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``messages_three_endless_read_loop`` and
-``messages_three_eco_endless_read_loop`` print the same trace. The fill writer stays idle throughout.
+``messages_three_eco_endless_read_loop`` print the same trace. The fill writer
+stays idle throughout.
 
 #. Cycle 0. Generators 0 and 1 read the bank and generator 2 steps without a
    read. Generator 0 wins, the pointer moves to generator 1 and generator 1 is

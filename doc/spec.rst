@@ -147,7 +147,8 @@ queued weight writes taking the cycles left over.
 The four generators of a round start together. A generator that reaches the
 end of its job waits until all four have ended, and the next round then
 starts in the same cycle for all four. A round therefore starts in step even
-after stalls have pushed the generators apart.
+after stalls have pushed the generators apart. A generator that waits for the
+round presents nothing, and this bounds the read wait (Read wait).
 
 Sustained workload
 ~~~~~~~~~~~~~~~~~~

@@ -252,11 +252,11 @@ stopped, and its target fails whatever the run expects. With
 Results
 -------
 
-The figures below come from ``make model`` at commit 2118f96, with rumur
+The figures below come from ``make model`` at commit 6ea1ecd, with rumur
 2025.02.02 and GCC 12.4 on a 15-core machine that was running a place and
 route job beside the models. The runs went one after another, at the lowest
 priority and with ``MODEL_THREADS=2``. A time is the wall time of the verifier.
-The whole target took 33 minutes.
+The whole target took 35 minutes.
 
 .. list-table:: Configurations
    :header-rows: 1
@@ -312,7 +312,7 @@ Endless jobs
      - 1
      - holds
      - 10,772,920
-     - 85 s
+     - 82 s
    * - ``messages_base_read_below``
      - base
      - M2
@@ -328,7 +328,7 @@ Endless jobs
      - 1
      - holds
      - 613,716
-     - 94 s
+     - 101 s
    * - ``pipeline_base_read_below``
      - base
      - P2
@@ -336,7 +336,7 @@ Endless jobs
      - 0
      - fails, as required
      - 5,016
-     - 0 s
+     - 1 s
    * - ``messages_three_endless_read_loop``
      - base
      - M3
@@ -344,7 +344,7 @@ Endless jobs
      - none
      - refusal loop found
      - 2,702,791
-     - 43 s
+     - 42 s
    * - ``pipeline_eco``
      - ECO
      - P2
@@ -352,7 +352,7 @@ Endless jobs
      - 1 and 4
      - both hold
      - 684,916
-     - 108 s
+     - 117 s
    * - ``pipeline_eco_read_below``
      - ECO
      - P2
@@ -368,7 +368,7 @@ Endless jobs
      - none
      - refusal loop found
      - 2,370,796
-     - 22 s
+     - 25 s
    * - ``messages_three_eco_endless_read_loop``
      - ECO
      - M3
@@ -376,7 +376,7 @@ Endless jobs
      - none
      - refusal loop found
      - 2,745,567
-     - 40 s
+     - 45 s
    * - ``messages_starve``
      - base
      - M2
@@ -384,7 +384,7 @@ Endless jobs
      - 4
      - fails, as required
      - 9,728,868
-     - 149 s
+     - 151 s
    * - ``pipeline_starve``
      - base
      - P2
@@ -392,7 +392,7 @@ Endless jobs
      - 4
      - fails, as required
      - 42,616
-     - 2 s
+     - 3 s
    * - ``pipeline_starve_long``
      - base
      - P2
@@ -400,7 +400,7 @@ Endless jobs
      - 32
      - fails, as required
      - 902,724
-     - 219 s
+     - 241 s
    * - ``messages_fill_loop``
      - base
      - M2
@@ -408,7 +408,7 @@ Endless jobs
      - none
      - refusal loop found
      - 2,698,053
-     - 30 s
+     - 31 s
    * - ``pipeline_fill_loop``
      - base
      - P2
@@ -416,7 +416,7 @@ Endless jobs
      - none
      - refusal loop found
      - 520,460
-     - 79 s
+     - 84 s
    * - ``messages_eco``
      - ECO
      - M2
@@ -424,7 +424,7 @@ Endless jobs
      - 4
      - holds
      - 11,618,544
-     - 83 s
+     - 87 s
    * - ``messages_one_bank_read_loop_free``
      - base
      - M1
@@ -440,7 +440,7 @@ Endless jobs
      - no loop
      - no loop found
      - 912,615
-     - 4 s
+     - 5 s
    * - ``messages_eco_fill_below``
      - ECO
      - M2
@@ -448,7 +448,7 @@ Endless jobs
      - 3
      - fails, as required
      - 8,612,092
-     - 121 s
+     - 133 s
    * - ``pipeline_eco_fill_below``
      - ECO
      - P2
@@ -456,7 +456,7 @@ Endless jobs
      - 3
      - fails, as required
      - 8,584
-     - 1 s
+     - 0 s
 
 With endless jobs the read wait bound is one refusal with two generators in
 the base revision, in both models, and in the ECO revision of the pipeline
@@ -496,7 +496,7 @@ Job ends
      - 2
      - holds
      - 961,556
-     - 10 s
+     - 11 s
    * - ``messages_three_read_job1_below``
      - base
      - M3
@@ -512,7 +512,7 @@ Job ends
      - 3
      - holds
      - 6,182,894
-     - 68 s
+     - 70 s
    * - ``messages_three_read_job2_below``
      - base
      - M3
@@ -520,7 +520,7 @@ Job ends
      - 2
      - fails, as required
      - 1,136,153
-     - 18 s
+     - 19 s
    * - ``messages_three_read_loop_free``
      - base
      - M3
@@ -536,7 +536,7 @@ Job ends
      - 3
      - holds
      - 1,123,776
-     - 13 s
+     - 12 s
    * - ``messages_three_eco_read_job1_below``
      - ECO
      - M3
@@ -544,7 +544,7 @@ Job ends
      - 2
      - fails, as required
      - 865,543
-     - 19 s
+     - 18 s
    * - ``messages_three_eco_read_job2``
      - ECO
      - M3
@@ -552,7 +552,7 @@ Job ends
      - 5
      - holds
      - 7,998,877
-     - 84 s
+     - 88 s
    * - ``messages_three_eco_read_job2_below``
      - ECO
      - M3
@@ -560,7 +560,7 @@ Job ends
      - 4
      - fails, as required
      - 7,994,897
-     - 167 s
+     - 186 s
    * - ``messages_three_eco_read_loop_free``
      - ECO
      - M3
@@ -568,7 +568,7 @@ Job ends
      - no loop
      - no loop found
      - 17,829,199
-     - 175 s
+     - 183 s
    * - ``messages_one_bank_eco_read_job1``
      - ECO
      - M1
@@ -576,7 +576,7 @@ Job ends
      - 2
      - holds
      - 68,157
-     - 0 s
+     - 1 s
    * - ``messages_one_bank_eco_read_job1_below``
      - ECO
      - M1
@@ -592,7 +592,7 @@ Job ends
      - 3
      - holds
      - 1,053,809
-     - 6 s
+     - 7 s
    * - ``messages_one_bank_eco_read_job4_below``
      - ECO
      - M1
@@ -600,7 +600,7 @@ Job ends
      - 2
      - fails, as required
      - 1,049,540
-     - 14 s
+     - 13 s
    * - ``messages_one_bank_eco_read_loop_free``
      - ECO
      - M1
@@ -799,7 +799,7 @@ the message in the table, and the target fails if the edit does not apply.
      - the next round starts when one generator has ended its job, in the run of ``messages_three_read_job2``
      - read wait bound
 
-All twelve failed as required at commit @MUTCOMMIT@ (``make model-mutants``,
+All twelve failed as required at commit 6ea1ecd (``make model-mutants``,
 two threads a run, and one for ``messages_early_round``, which stops after
 5,663,729 states in about two minutes).
 

@@ -232,10 +232,10 @@ job, so the round cannot end, and the other generators can take the bank only
 for the steps left in their own jobs.
 
 In the base revision generator g+1 (mod 4) wins over a read of generator g
-only while the pointer points at g+1, which needs g to be the bank's last
-winner. That can happen at the first refusal of a read only. Every later
-refusal is a grant of the bank to generator g+2 or g+3 and uses up one of
-their steps. A read is therefore refused at most 1 + S2 + S3 times, where S2
+only while the pointer points at g+1. The pointer gets there only at reset or
+when g wins, so that can happen at the first refusal of a read only. Every
+later refusal is a grant of the bank to generator g+2 or g+3 and uses up one
+of their steps. A read is therefore refused at most 1 + S2 + S3 times, where S2
 and S3 are the steps left in the jobs of g+2 and g+3 at its first refusal.
 
 In the ECO revision a fill win refuses the read too, and the pointer stays. A

@@ -98,7 +98,7 @@ OpenROAD flow scripts install it (`$FLOW_HOME/platforms/asap7`).
 | `make flat-SS flat-FF`, `make interface-SS interface-FF` | flat timing across the hierarchy; the 20 worst partition pins read through the views and flat, and the edge at every partition input |
 | `make clock-LEVEL`, `make memory-LEVEL`, `make final-check-LEVEL`, `make cells-LEVEL` | clock insertion, the SRAM stages, the SLVT, outline and M7 targets, and the placed cells by kind |
 | `make four-state` | the four-state Icarus run after reset |
-| `make model` | the Murphi models of the bank arbitration (outside CI, about 20 minutes) |
+| `make model` | the Murphi models of the bank arbitration (outside CI, about 35 minutes at two threads) |
 | `make eco-rtl eco-tb eco-function eco-synth`, `make eco-bank` | the functional ECO's patched RTL and bench under build/eco, its bench, coverage and mutants, its added cells, and its stage on the routed bank (eco/README.md) |
 | `make eco-flat-SS eco-flat-FF eco-interface-SS eco-interface-FF`, `make eco-scan eco-scan-top eco-clock eco-final-check eco-four-state eco-ir-share` | the own checks on the ECO engine: the base top and tiles with the ECO bank |
 | `make handoff`, `make handoff-base handoff-eco` | the hand-off to chip integration in build/handoff/base and build/handoff/eco, building what it needs: each level's GDS, abstract, timing views at SS, TT and FF, netlist and SPEF, the engine as one hierarchy netlist, its SDC by mode, and a manifest of sizes, checksums and source runs (doc/integration.rst) |
@@ -138,7 +138,7 @@ Closed:
 
 Open (signoff/pending has each with its figure):
 - the ECO engine: signoff/hadar_dce_eco.toml was not run on the top of the fifth pass, so the ECO revision is not signed off at the engine level (the ECO bank is); its hand-off is not built at this layout either;
-- the read wait has no bound with three generators in either revision (four are argued, not modelled), nor with the ECO's fill wins at two: a generator whose stall bit is high between its presentations can lose every time (doc/spec.rst, Read wait). This is a starvation fault of the arbiter; whether result collection can stall a generator in that pattern is not known;
+- the read wait is bounded by the round and not within it: a generator whose stall bit is high between its presentations can lose every time until the others have used up most of their jobs, at most 13,825 refusals in the base revision and 19,010 with the ECO at N = 256 (doc/spec.rst, Read wait). The model reaches the bound with two and three generators, four are counted from them, and whether result collection can stall a generator in that pattern is not known;
 - the top's hold buffers: 3,877 at the fifth pass's hold stage (4,188 on the fourth pass's top), most on scan hops between registers on different clock taps and on stream inputs with a zero minimum delay. Ordering the chains by tap would remove an estimated 1,300, not yet built;
 - the ECO: its synthesis adds 52 logic gates and 26 buffers to the arbiter (78 against the requirement's 60, make eco-synth); its patch puts three gates where the plan reserved one, and its routed loop slack at SS is +68.6 ps at the generators and +215.2 ps at the bank address registers against the base's routed +119.3 and +239.0 ps, so it spends 50.7 and 23.8 ps of the 100 ps kept (eco/README.md);
 - release 1.0: no clean `make signoff` of both revisions and no `signoff run --release` has been made at this RTL;

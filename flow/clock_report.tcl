@@ -8,6 +8,7 @@ source /opt/signoff/sdc.tcl
 
 # insertion delay at every register clock pin, the SRAMs' clock pins apart
 set found [::clock_arrival::latencies]
+file mkdir $build/reports
 set report [open $build/reports/${stage}_clock.txt w]
 dict for {clock pins} $found {
   set registers {}

@@ -197,17 +197,19 @@ eco-proof: eco-rtl
 
 # The frozen bank and the patched one through the flow's synthesis, whole and as the arbiter alone, and the cells
 # that the ECO adds against its requirement of under 60 gates; both comparisons are printed before either fails.
-eco_synth = mkdir -p $(ECO_BUILD)/$(1) && DESIGN=$(2) OUT=$(ECO_BUILD)/$(1) PERIOD_PS=1000 LIB_DIR=$(FLOW_LIB) \
-  BLACKBOX="" RTL="$(3)" nice -n 19 $(YOSYS) -q -l $(ECO_BUILD)/$(1)/synth.log -c flow/synth.tcl
+# They have a folder of their own, since build/eco/synth holds the netlist that the ECO stage patches in.
+ECO_COUNT := $(ECO_BUILD)/count
+eco_synth = mkdir -p $(ECO_COUNT)/$(1) && DESIGN=$(2) OUT=$(ECO_COUNT)/$(1) PERIOD_PS=1000 LIB_DIR=$(FLOW_LIB) \
+  BLACKBOX="" RTL="$(3)" nice -n 19 $(YOSYS) -q -l $(ECO_COUNT)/$(1)/synth.log -c flow/synth.tcl
 eco_rtl = $(patsubst rtl/%,$(ECO_BUILD)/rtl/%,$(1))
 
 .PHONY: eco-synth
 
 eco-synth: eco-rtl $(FLOW_LIBS)
-	$(call eco_synth,synth_base,dce_bank,$(bank_RTL))
-	$(call eco_synth,synth,dce_bank,$(call eco_rtl,$(bank_RTL)))
+	$(call eco_synth,bank_base,dce_bank,$(bank_RTL))
+	$(call eco_synth,bank,dce_bank,$(call eco_rtl,$(bank_RTL)))
 	$(call eco_synth,arbiter_base,dce_bank_arbiter,rtl/dce_pkg.sv rtl/dce_bank_arbiter.sv)
 	$(call eco_synth,arbiter,dce_bank_arbiter,$(call eco_rtl,rtl/dce_pkg.sv rtl/dce_bank_arbiter.sv))
-	@status=0; for level in arbiter synth; do echo "$$level:"; \
-	  python3 eco/cell_diff.py $(ECO_BUILD)/$${level}_base/synth_stat.txt $(ECO_BUILD)/$$level/synth_stat.txt 60 || status=1; \
+	@status=0; for level in arbiter bank; do echo "$$level:"; \
+	  python3 eco/cell_diff.py $(ECO_COUNT)/$${level}_base/synth_stat.txt $(ECO_COUNT)/$$level/synth_stat.txt 60 || status=1; \
 	done; exit $$status

@@ -10,8 +10,10 @@ routes up to M7, and a third of the M7 tracks over it are left free for the
 chip's links. The ports and registers are specified in doc/interface.rst.
 
 Figures in this document name the run that gave them. The top at the
-current RTL (CL-1 to CL-3 in doc/design_review.rst) is signed off in the
-fifth pass (runs/closure.rst, run 16).
+current RTL (CL-1 to CL-3 in doc/design_review.rst) was signed off in the
+fifth pass (runs/closure.rst, run 16), and the release run rebuilt and
+signed off that layout and the ECO revision from a clean checkout
+(runs/release.rst).
 
 Hand-off
 --------
@@ -75,7 +77,9 @@ hadar_dce.gds, the engine's three timing views, hadar_dce_engine.v, and the
 bank's GDS, three timing views, netlist and SPEF. The bank's abstract is the
 same in both, since the ECO keeps its outline and pins. Read at SS with the
 base revision's resolved functional SDC, the routed engine's worst slack is
-+12.2 ps for setup and +19.1 ps for hold.
++12.2 ps for setup and +19.1 ps for hold. The release run (runs/release.rst)
+built both revisions' hand-off again from a clean checkout, 24 files and a
+manifest each.
 
 Pins
 ----
@@ -418,12 +422,19 @@ Revisions
    * - fill write against reads of its bank
      - granted only when no read wants the bank, with no bound on the wait
      - refused at most four times, then granted ahead of the reads
+   * - read wait, full jobs at N = 256
+     - at most 13,825 refusals
+     - at most 19,010 refusals
    * - bank layout
      - build/bank, signed off (SIGNOFF PASS)
-     - the base's routed bank with the patch (build/eco/bank)
+     - the base's routed bank with the patch (build/eco/bank), signed off
+       (SIGNOFF PASS)
    * - top
      - the routed top
      - the same database, with the ECO bank's views and GDS
+   * - engine sign-off (release run)
+     - SIGNOFF PASS, 30 checks
+     - SIGNOFF PASS, 31 checks
    * - hand-off
      - build/handoff/base
      - build/handoff/eco
@@ -450,7 +461,8 @@ Open items
 ----------
 
 The list is the README's open list, with the rows of signoff/pending beside
-the items they belong to, as they stand at this commit.
+the items they belong to, as they stand at this commit. Both revisions are
+signed off at every level in the release run (runs/release.rst).
 
 .. list-table::
    :header-rows: 1
@@ -458,24 +470,15 @@ the items they belong to, as they stand at this commit.
    * - item
      - source
      - state
-   * - the ECO engine
-     - README, signoff/pending eco_engine
-     - The base top of the fifth pass (run 16) is signed off (SIGNOFF PASS,
-       29 checks; flat timing at SS and FF passes). On that top with the ECO
-       bank, flat timing at SS and FF, the scan shift through all 13 chains
-       and the final check pass (runs/release.rst). Its sign-off run
-       (signoff/hadar_dce_eco.toml) had passed every check that it had
-       finished when it was stopped with drc still running, so the ECO
-       engine is not signed off.
-   * - read wait
-     - README, signoff/pending read_wait
-     - Bounded by the round and not within it. A generator whose stall bit
-       is high between its presentations can lose every time until the
-       others have used up most of their jobs, at most 13,825 refusals in
-       the base revision and 19,010 with the ECO at N = 256. The models
-       reach the bound with two and three generators, and four are counted
-       from them. Whether result collection can stall a generator in that
-       pattern is not known.
+   * - fairness within a round
+     - README
+     - The read wait is bounded by the round and not within it. A generator
+       whose stall bit is high between its presentations can lose every
+       time until the others have used up most of their jobs, at most
+       13,825 refusals in the base revision and 19,010 with the ECO at
+       N = 256. The models reach the bound with two and three generators,
+       and four are counted from them. Whether result collection can stall
+       a generator in that pattern is not known.
    * - hold buffers at the top
      - README
      - 3,877 at the fifth pass's hold stage (4,188 on the fourth pass's
@@ -492,8 +495,11 @@ the items they belong to, as they stand at this commit.
        registers, against the base's routed +119.3 and +239.0 ps.
    * - release 1.0
      - signoff/pending release
-     - No clean make signoff of both revisions and no signoff run --release
-       at this RTL.
+     - The release run of commit c232c75 (runs/release.rst) signed off every
+       level of both revisions, the ECO engine after its figures were
+       recorded, and every base own check passed. It ended with make's exit
+       status 2 on two faults of the project's scripts, which are fixed, and
+       no clean run has been made since, so release 1.0 is not marked.
    * - the top's GDS
      - README
      - It holds each standard cell's shapes two or three times, since the

@@ -8,43 +8,227 @@ the project's own checks of both revisions in four lanes. An own check that
 fails while signoff/pending holds its row is reported open, and one that
 passes while its row is still there fails, since the row must then go.
 
-The ECO engine on the fifth pass
---------------------------------
+The run was made on a fresh clone of commit c232c75 with an empty build
+folder, at 8 threads a flow stage, 8 cores for each partition's sign-off and
+7 for each engine's. It started at 23:22:30 UTC and ended at 02:47:00, so it
+took 3 h 24 min. make exited 2. Every level of the base revision and the ECO
+bank ended in SIGNOFF PASS, and so did every base own check. The ECO engine
+failed only the record check, and five ECO own checks failed on two faults
+of the Makefile and of a report script, which are fixed.
 
-Before the release run, the ECO engine (the fifth pass's top and tiles with
-the ECO bank) was checked in the build folder of the fifth pass, with the
-scripts of commit a49647a.
+Timeline
+--------
+
+.. list-table:: End of each step (UTC)
+   :header-rows: 1
+
+   * - step
+     - dce_tile
+     - dce_bank
+     - hadar_dce
+     - ECO bank
+   * - synthesis
+     - 23:23
+     - 23:23
+     - 23:23
+     - 23:22
+   * - global routing (11_grt)
+     - 23:28
+     - 23:29
+     - 00:30 (floorplan 00:21, after the bank's views)
+     - not a stage of the ECO
+   * - detailed routing (12_route)
+     - 23:43 (15 min)
+     - 23:54 (25 min)
+     - 00:48 (18 min)
+     - 00:52 (the ECO stage on the routed bank)
+   * - routed hold stage (13_eco)
+     - 23:58
+     - 00:18
+     - 01:10
+     - 00:54 (threshold-voltage step, fill and GDS)
+   * - ECO on the routed block (14_fix)
+     - not a partition stage
+     - not a partition stage
+     - 01:39
+     -
+   * - fill and GDS
+     - 23:59
+     - 00:19
+     - 01:40
+     - 00:54
+   * - signoff run --release
+     - 00:08
+     - 00:29
+     - 02:34 (from 01:45)
+     - 01:05
+
+The ECO engine's sign-off ran from 01:45 to 02:31 beside the base engine's,
+the hand-off of both revisions ended at 02:39, and the own checks ran from
+02:34 to 02:47. The critical path is the bank's flow, the top's flow and the
+engine's sign-off, in which drc took 2,972 s at 7 cores.
+
+The flow reproduced the layouts of the runs that first made them. The top's
+global-route repair read -491.72, -131.81 and +7.06 ps, its 14_fix rounds
+-2.2 ps and its threshold-voltage step +12.2 ps, as in run 16
+(runs/closure.rst), and every sign-off figure lies within the record check's
+2% of runs/signoff.csv. The stage databases of the earlier runs were not kept,
+so they were not compared byte for byte.
+
+Sign-off verdicts
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - configuration
+     - verdict
+     - setup WNS at SS
+     - hold at FF
+     - power at TT
+     - IR drop
+     - bench MACs a cycle
+   * - dce_tile
+     - SIGNOFF PASS, 29 checks
+     - +30.0 ps
+     - +3.9 ps
+     - 34.0 mW
+     - 0.762%
+     - 118.96
+   * - dce_bank
+     - SIGNOFF PASS, 29 checks
+     - +22.8 ps
+     - +4.8 ps
+     - 79.2 mW
+     - 0.66%
+     - 119.04
+   * - dce_bank_eco
+     - SIGNOFF PASS, 30 checks
+     - +15.0 ps
+     - +4.2 ps
+     - 79.2 mW
+     - 0.66%
+     - 119.04
+   * - hadar_dce
+     - SIGNOFF PASS, 30 checks
+     - +12.2 ps (shift +27.8 ps)
+     - +1.7 ps
+     - 220.6 mW
+     - 0.79%
+     - 118.96
+   * - hadar_dce_eco
+     - SIGNOFF FAIL: 30 checks passed, record failed
+     - +12.2 ps (shift +27.8 ps)
+     - +1.7 ps
+     - 220.6 mW
+     - 0.79%
+     - 118.96
+
+TNS is 0 at every level. At both engines the drc deck ran on 173 of the die's
+864 windows, with no violation and 90,940 (base) and 91,099 (ECO) markers in
+16 rules that stock blocks break too, which are not judged. lvs traced the
+GDS's metal and vias to the cells' pins, since ASAP7 has no LVS deck. Sign-off
+counts 126,108 logic cells in the base engine and 126,220 in the ECO engine.
+
+The ECO engine's record check failed because runs/signoff.csv held no row of
+it yet::
+
+    ERROR record       0 of 1 items passed, 0 s
+            error run: runs/signoff.csv has no row for hadar_dce_eco: run once with --record, and commit it
+
+Its figures were then recorded on the same layouts with ``signoff run
+signoff/hadar_dce_eco.toml --record --only
+lock,design,bench,size,placement,routing,power,parasitics,slack,constrained,exceptions,sdc,clocks,electrical,corners``
+(14 figures, commit ecd1772), and ``signoff run signoff/hadar_dce_eco.toml
+--release -j 10`` was run again on them from 02:43 to 03:25: SIGNOFF PASS,
+31 checks, with the same figures (drc 2,430 s).
+
+Own checks
+----------
 
 .. list-table::
    :header-rows: 1
 
    * - check
-     - result
-   * - make eco-final-check
-     - pass: SLVT 0 of 25,666 cells in the ECO bank
-   * - make eco-flat-SS
+     - base revision
+     - ECO revision
+   * - flat-SS
      - pass: setup +12.2 ps, hold +19.1 ps; across partitions +42.2 and
        +31.6 ps
-   * - make eco-flat-FF
-     - pass: hold +1.7 ps, setup +223.2 ps; no hold path across partitions
+     - FAIL in the release run; when run again, pass: setup +12.2 ps,
+       hold +19.1 ps; across partitions +42.2 and +31.6 ps
+   * - flat-FF
+     - pass: setup +221.7 ps, hold +1.7 ps; no hold path across partitions
        among the 2,000 worst endpoints
-   * - make eco-scan-top
-     - pass: 13 chains, 21,063 scan flops (the bank's two chains 1,713 and
-       1,707)
-   * - make -j 2 handoff
-     - both revisions in 12 minutes, 24 files each; the ECO manifest lists
-       11 files that differ from the base's
-   * - signoff run signoff/hadar_dce_eco.toml --record -j 7
-     - stopped with drc still running, after every other check had passed;
-       no report was kept and no figure was recorded
-   * - make eco-interface-SS, eco-interface-FF, eco-clock, eco-four-state,
-       eco-ir-share
-     - not run on this layout
+     - FAIL in the release run; when run again, pass: setup +223.2 ps,
+       hold +1.7 ps; no hold path across partitions among the 2,000 worst
+       endpoints
+   * - interface-SS, interface-FF
+     - pass: the views read at most 30.5 ps (SS, 40 pins) and 5.8 ps (FF,
+       20 pins) below flat timing
+     - FAIL in the release run; when run again, pass: at most 30.5 ps (SS,
+       40 pins) and 5.8 ps (FF, 20 pins) below flat timing
+   * - scan
+     - pass: tile 2 x 1,666, bank 2 x 1,707; top 13 chains, 21,057 scan
+       flops, 2,149 shift cycles; scan-ports and its bad inputs pass
+     - pass: the bank's chains 1,713 and 1,707; top 13 chains, 21,063 scan
+       flops
+   * - clock
+     - pass: the top's clk_core registers at 411.0 to 853.8 ps (mean 700.1
+       ps, 3,982 pins), clk_cfg 133.3 to 279.3 ps
+     - FAIL in the release run; when run again, pass: the ECO bank's
+       clk_core registers at 222.0 to 325.8 ps (mean 282.5 ps, 3,420 pins)
+   * - final-check
+     - pass: SLVT 0% at every level, M7 reservation 33.6% with no signal in
+       it
+     - pass: SLVT 0 of 25,666 cells in the ECO bank
+   * - ir-share
+     - pass: 0.76% + 0.79%, worst partition plus top 1.55% against 3.0%
+     - pass: 1.55% against 3.0%
+   * - four-state
+     - pass
+     - pass
+   * - model, model-mutants
+     - pass (the models of commit c232c75)
+     -
+   * - eco-proof
+     -
+     - pass
+   * - eco-synth
+     -
+     - open (signoff/pending eco_gates): 10 flops and 175 gates added to
+       the bank, over the 60 required
 
-The flat figures equal the base engine's at SS because the worst paths of
-both lie in the top, which the ECO does not touch. The ECO bank's function
-checks were run as the release run makes them, with the two ECO runs
-(fill_win, out_of_step) in its design beside the ten base runs that the
-release counts: design, bench, coverage, gatesim and mutants pass, lines and
-branches at 100%, mutants 30 of 30 and 19 of 20 control, with the survivor
-that doc/verification.rst lists.
+Two faults stopped the ECO revision's own checks. make eco-clock failed
+because flow/clock_report.tcl wrote its report into a reports folder that the
+ECO bank's build folder did not have (fixed at commit ecd1772). eco-synth, in
+the third lane, synthesized the patched bank into build/eco/synth, where the
+ECO stage's own netlist lies. In the first lane make eco-flat-SS then found
+that netlist changed, ran the ECO stage again on it, and stopped::
+
+    cone patch: 5107 shared points, 378 differ, 10 new registers
+    cone patch: no net of the changed netlist matches bank_read* bank_write* write_grant grant*
+
+because the counting netlist does not keep the arbiter's output nets.
+eco-flat-FF and both eco-interface checks failed the same way. eco-synth now
+counts in build/eco/count (commit eef0610).
+
+The own checks were then run again, from 03:25 to 03:48, with ``make
+signoff-own`` at commit eef0610 on a copy of the release run's build folder,
+after the ECO stage's netlist had been made again by its own rule. The ECO
+stage ran again on it and gave a database equal byte for byte to the release
+run's (build/eco/route/13_eco.odb), so the ECO bank's later stages were
+reused. Every own check of both revisions passed, eco-synth aside, which
+stays open (signoff/pending eco_gates), and eco-synth left build/eco/synth
+unchanged (its checksum before and after). The copy's model results were
+older than the model sources of this commit, and make judges them by date,
+so the models were run again in an empty folder (``make -j 3 model
+model-mutants``): 36 runs and 12 broken models, each as required.
+
+Wall time
+---------
+
+The run took 3 h 24 min against the requirement of about six hours. The
+release run has not yet been repeated from a clean checkout with the two
+faults fixed and with the ECO engine's figures recorded, so release 1.0 is not
+marked and no commit is tagged.

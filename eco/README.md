@@ -329,9 +329,11 @@ generators' slack misses the loop report's 100 ps margin.
 
 ## Not checked
 
-- The top bench (hadar_dce_tb) has not been run on the ECO revision. Its round
-  spacing check and its check that a last tap's beats leave on consecutive
-  cycles do not hold while a slab streams during a layer.
+- The top bench (hadar_dce_tb) passes on the ECO revision's RTL (make
+  eco-function, 15 of 15 items), but its round spacing check and its check
+  that a last tap's beats leave on consecutive cycles do not hold while a slab
+  streams during a layer, so the ECO's wins during a layer are judged by the
+  bank bench.
 - The patch does not meet the one added gate level of the loop timing: six
   entries on the generators' side and bank 2's address registers are copied
   cones, and the fill write grant gains three gates on its read side. Setup

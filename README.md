@@ -51,7 +51,7 @@ on the same layouts, `signoff run --release` gave SIGNOFF PASS (31 checks).
 | die area (goal from RTL freeze) | tile 9,000, bank 32,200, engine 82,500 um2 | tile 8,960.1, bank 32,123.4, engine 82,462.8 um2 (sign-off, goals pass) | release run |
 | cells | about 126,000 placed (tile 24,000, bank 19,000, top 11,000) | synthesized: tile 23,954, bank 22,799, top 14,420; placed: tile 26,697, bank 25,504, top 23,286, engine 155,578; sign-off's logic cells across the levels 126,108 | release run |
 | make signoff | about six hours | 3 h 24 min from a clean checkout (both revisions, make exited 2 on the ECO revision's faults listed below) | runs/release.rst |
-| CI | about 20 minutes | 672 s on a fresh clone of 2394f72; 2,047 s on a fresh clone of 8a21649 at the lowest priority beside the release run | .ci/run |
+| CI | about 20 minutes | 528 s on a fresh clone of c8828e2 with an empty HOME; 2,047 s on one of 8a21649 at the lowest priority beside the release run | .ci/run |
 
 ### ECO revision
 
@@ -154,7 +154,7 @@ Closed:
 - the functional ECO on the routed bank (eco/README.md): 189 cells added and none moved against 250, 478 nets routed again, 89 cells moved from RVT to LVT for setup; dce_bank_eco SIGNOFF PASS under `--release` (30 checks); its arbiter proved against a reference written from the specification by k-induction (make eco-proof), and its specification closed where the review found it silent (doc/design_review.rst, ER-1 to ER-4);
 - the ECO engine (the base top and tiles with the ECO bank): SIGNOFF PASS under `--release` (31 checks) on the release run's layouts, after its figures were recorded (runs/release.rst); every own check of the ECO revision passes on those layouts at commit eef0610 (flat, interface, scan, clock, final-check, ir-share, four-state, eco-proof), eco-synth aside;
 - `make handoff`: both revisions built in the release run, 24 files and a manifest each (doc/integration.rst, Hand-off);
-- CI on a fresh clone in 672 s (2394f72); 2,047 s on a fresh clone of 8a21649 at the lowest priority beside the release run.
+- CI on a fresh clone in 528 s (c8828e2); 2,047 s on a fresh clone of 8a21649 at the lowest priority beside the release run.
 
 Open (signoff/pending has each that is a miss, with its figure):
 - release 1.0: the release run ended with make's exit status 2. The ECO engine had no recorded figures yet, and two faults of the project's own scripts stopped five ECO own checks (runs/release.rst). Both are fixed, but no clean run has been made with the fixes, so release 1.0 is not marked and no commit is tagged;

@@ -51,6 +51,7 @@ module arbiter_proof
   logic [BANKS-1:0][GENERATORS-1:0] wanted;
   logic [BANKS-1:0][GENERATORS-1:0] model_read;
   logic [BANKS-1:0]                 model_write;
+  logic [BANKS-1:0]                 model_enable;
   logic [GENERATORS-1:0]            model_read_grant;
   logic                             model_write_grant;
 
@@ -79,6 +80,7 @@ module arbiter_proof
       end else begin
         model_write[k] = write_request & write_bank[k] & ~|wanted[k];
       end
+      model_enable[k] = (|wanted[k]) | (write_request & write_bank[k]);
       model_read_grant |= model_read[k];
     end
     model_write_grant = |model_write;
@@ -116,6 +118,7 @@ module arbiter_proof
       assert (bank_read == model_read);
       assert (bank_write == model_write);
       assert (write_grant == model_write_grant);
+      assert (bank_enable == model_enable);
       for (int k = 0; k < BANKS; k++) begin
         assert (!(bank_write[k] && |bank_read[k]));
       end

@@ -232,15 +232,22 @@ returns was not, since that depends on the bank's data path. The timing of the
 added gate level was not part of the review.
 
 The arbiter was also proved by k-induction against a reference written from
-the specification (make eco-proof, eco/arbiter_proof.sv): the grants equal the
-reference's in every cycle, reset cycles included, and no fill write is
-refused a fifth time, under the assumptions that every read and the write
-name one bank and that the fill writer holds its head write until it is
-granted. The proof rejects a win after three refusals and a pointer that
+the specification (make eco-proof, eco/arbiter_proof.sv): the grants and the
+bank enables equal the reference's in every cycle, reset cycles included,
+and no fill write is refused a fifth time, under the assumptions that every
+read and the write name one bank and that the fill writer holds its head
+write until it is granted. The proof rejects a win after three refusals and a pointer that
 moves in a win cycle (both planted in the same target).
 
 No fault was found. Four places where the specification was silent or loose
 were closed in the specification.
+
+A second form of the patch, which masks each generator's request ahead of
+the compare, was reviewed in the same way, with random runs of up to nine
+million cycles beside the six cases. No functional fault was found. The
+review showed that the mask lies in series ahead of the compare and the
+winners, so the bank's grant gains five gate levels where the plan reserves
+one. That form was not taken (runs/eco_gates.rst).
 
 .. list-table::
    :header-rows: 1

@@ -489,7 +489,9 @@ signed off at every level in the release run (runs/release.rst).
    * - the ECO's size and loop slack
      - README, signoff/pending eco_gates
      - The arbiter gains 10 flops, 52 logic gates and 26 buffers (78 against
-       the requirement's 60). The routed ECO bank adds 189 cells and moves
+       the requirement's 60). Two forms that mask the requests add 51 gates,
+       but 362 and 288 cells on the routed bank, over the 250 allowed
+       (runs/eco_gates.rst). The routed ECO bank adds 189 cells and moves
        none, and is signed off (SIGNOFF PASS). Its loop slack at SS, routed,
        is +68.6 ps at the generators and +215.2 ps at the bank address
        registers, against the base's routed +119.3 and +239.0 ps.

@@ -908,6 +908,8 @@ Requests that meet
        In a cycle with rst_n low the grants are still formed from the
        registers as they stand, as in the base revision, so a registered win
        acts in that cycle, and a fourth refusal in it registers no win.
+       The bank's ce and we flops clear in that cycle, so a grant formed in
+       it reaches no macro.
    * - a job's end, a round change, a layer change
      - The age and the win belong to the write and carry over. A win
        registered in a job's last cycle acts in the next cycle, which is the

@@ -351,3 +351,23 @@ recorded run are also in signoff.csv.
      - 0 router violations; drc and lvs pass
      - 351.864 x 234.360
      - release.rst
+   * - ECO form with request masks (scripts of af29e3e, scratch RTL)
+     - dce_bank_eco
+     - patch placed, not routed: 362 cells added, over the 250 allowed
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - 150.984 x 212.760
+     - eco_gates.rst
+   * - ECO form with request masks, entered at the requests (scratch RTL and patch script)
+     - dce_bank_eco
+     - patch placed, not routed: 288 cells added, over the 250 allowed
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - 150.984 x 212.760
+     - eco_gates.rst

@@ -63,7 +63,7 @@ The ECO revision is the base top and tiles with the ECO bank (eco/README.md).
 | flat timing at SS | WNS >= 0 | +12.2 ps, across partitions +42.2 ps; hold +19.1 ps (make eco-flat-SS) | own checks at eef0610 on the release run's layouts |
 | hold at FF | no violation | ECO bank +4.2 ps, ECO engine +1.7 ps (sign-off); flat +1.7 ps, no hold path across partitions among the 2,000 worst (make eco-flat-FF) | release run; own checks at eef0610 |
 | cells added or moved | at most 250 | 189 added, 0 moved, 15 removed; 478 nets routed again (eco_cells goal passes) | release run |
-| gates added to the arbitration loop | under 60 | 52 logic gates and 26 buffers in the arbiter, 10 flops (make eco-synth), open | eco/README.md |
+| gates added to the arbitration loop | under 60 | 52 logic gates and 26 buffers in the arbiter, 10 flops (make eco-synth), open after three forms (the two others over the 250 cells on the routed bank) | eco/README.md, runs/eco_gates.rst |
 | loop slack at SS after the ECO | within the 100 ps kept | generators +68.6 ps, bank address +215.2 ps routed, 50.7 and 23.8 ps spent | eco/README.md |
 | sustained workload | at least 115 MACs a cycle | 119.04 (bank bench), 118.96 (top bench on the ECO RTL) | release run |
 | equivalence | final netlist equal to the patched RTL | equiv and rtl pass at the ECO bank and the ECO engine | release run |
@@ -158,7 +158,7 @@ Closed:
 
 Open (signoff/pending has each that is a miss, with its figure):
 - release 1.0: the release run ended with make's exit status 2. The ECO engine had no recorded figures yet, and two faults of the project's own scripts stopped five ECO own checks (runs/release.rst). Both are fixed, but no clean run has been made with the fixes, so release 1.0 is not marked and no commit is tagged;
-- the ECO's size: its synthesis adds 52 logic gates and 26 buffers to the arbiter (78 against the requirement's 60, make eco-synth), and its patch puts three gates where the plan reserved one, so it spends 50.7 and 23.8 ps of the 100 ps kept (loop table above);
+- the ECO's size: its synthesis adds 52 logic gates and 26 buffers to the arbiter (78 against the requirement's 60, make eco-synth), and its patch puts three gates where the plan reserved one, so it spends 50.7 and 23.8 ps of the 100 ps kept (loop table above). Three forms were tried (runs/eco_gates.rst): masking the requests adds 51 gates, but its layout patch adds 362 or 288 cells on the routed bank, over the 250 allowed, and four gate levels to the bank's grant, so the 78-gate form stays;
 - the top's hold buffers: 3,877 at the hold stage, most on scan hops between registers on different clock taps and on stream inputs with a zero minimum delay. Ordering the chains by tap would remove an estimated 1,300, not yet built;
 - the arbiter is not fair within a round: a generator whose stall bit is high between its presentations can lose at every presentation until the others have used up most of their jobs. Four generators are counted from the models of two and three, not modelled, and whether result collection can stall a generator in that pattern is not known;
 - the top's GDS holds each standard cell's shapes two or three times, since the merge keeps the platform's and both partitions' copies of each cell.

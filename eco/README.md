@@ -115,6 +115,13 @@ gains 78 gates, 26 of them buffers that abc adds for the win's fanout, and the
 whole bank gains 175, since abc maps the flat bank afresh. The target fails on
 both. The ten flops are the two of the age and the eight of the one-hot win.
 
+Two other forms of the change were tried (runs/eco_gates.rst). Masking each
+generator's request once, ahead of the compare, adds 51 gates to the arbiter,
+but the routed bank's flat netlist holds no net for that mask, so its layout
+patch adds 362 cells, or 288 when entered at the request nets, over the 250
+allowed. It also puts four more gate levels into the bank's grant. The form
+above stays.
+
 ## Layout ECO
 
 The change is made on the routed bank as a late change is made on a finished

@@ -179,10 +179,10 @@ second review of the plan that read it without running anything.
        one placed beside each partition's rst_n pin, so the core reset acts
        from the fourth clk_core edge after rst_core_n changes (RTL change
        after freeze).
-     - make flat-SS on the routed engine (not yet run, since the top at
-       this RTL is not routed), and the top bench's reset runs
-       (test=core_reset, test=reset_sweep, test=limits) against the
-       interface's fourth-edge rule, which pass.
+     - make flat-SS on the routed engine, which passes (release run,
+       runs/release.rst: +12.2 ps, across partitions +42.2 ps), and the top
+       bench's reset runs (test=core_reset, test=reset_sweep, test=limits)
+       against the interface's fourth-edge rule, which pass.
    * - CL-2
      - The top's rtl check found four registers that synthesis folds to
        constants (round_class bits 5 and 11, the last-beat bit 0, and the
@@ -192,8 +192,8 @@ second review of the plan that read it without running anything.
      - minor
      - The constant bits are assigned, not registered, and the queue's two
        entries are named apart (RTL change after freeze).
-     - Sign-off's rtl check with no [[retimed]] entry (not yet run, since
-       the top at this RTL is not routed).
+     - Sign-off's rtl check with no [[retimed]] entry, which passes at
+       hadar_dce (release run, runs/release.rst).
    * - CL-3
      - The first rebuilds of the top with views that carry the derates and
        a 150 ps input edge (runs/closure.rst, runs 10 and 11) missed setup

@@ -11,9 +11,9 @@ chip's links. The ports and registers are specified in doc/interface.rst.
 
 Figures in this document name the run that gave them. The top at the
 current RTL (CL-1 to CL-3 in doc/design_review.rst) was signed off in the
-fifth pass (runs/closure.rst, run 16), and the release run rebuilt and
-signed off that layout and the ECO revision from a clean checkout
-(runs/release.rst).
+fifth pass (runs/closure.rst, run 16), and the release run of release 1.0
+(commit af29e3e, tag v1.0) rebuilt and signed off that layout and the ECO
+revision from a clean checkout (runs/release.rst).
 
 Hand-off
 --------
@@ -452,10 +452,9 @@ dilation 2 and 4 when a slab streams into one half while a layer reads the
 other. The ECO revision bounds that wait at four refusals a write, at the
 cost of a layer that reads while a slab streams taking longer than the layer
 timing bound, by an amount not yet bounded (doc/interface.rst, ECO
-revision). The ECO bank is routed and signed off (eco/README.md). Its
-hand-off has not been written yet: the base top it sits in was signed off
-only at the fifth pass (run 16), and the ECO engine's sign-off on that top
-has not been run.
+revision). The ECO bank and the ECO engine are routed and signed off, and
+their hand-off is built (runs/release.rst). The ECO revision misses the
+requirement of under 60 gates added to the arbitration loop (open items).
 
 Open items
 ----------
@@ -495,13 +494,6 @@ signed off at every level in the release run (runs/release.rst).
        none, and is signed off (SIGNOFF PASS). Its loop slack at SS, routed,
        is +68.6 ps at the generators and +215.2 ps at the bank address
        registers, against the base's routed +119.3 and +239.0 ps.
-   * - release 1.0
-     - signoff/pending release
-     - The release run of commit c232c75 (runs/release.rst) signed off every
-       level of both revisions, the ECO engine after its figures were
-       recorded, and every base own check passed. It ended with make's exit
-       status 2 on two faults of the project's scripts, which are fixed, and
-       no clean run has been made since, so release 1.0 is not marked.
    * - the top's GDS
      - README
      - It holds each standard cell's shapes two or three times, since the

@@ -8,16 +8,203 @@ the project's own checks of both revisions in four lanes. An own check that
 fails while signoff/pending holds its row is reported open, and one that
 passes while its row is still there fails, since the row must then go.
 
-The run was made on a fresh clone of commit c232c75 with an empty build
-folder, at 8 threads a flow stage, 8 cores for each partition's sign-off and
-7 for each engine's. It started at 23:22:30 UTC and ended at 02:47:00, so it
+Release 1.0 is the run of commit af29e3e (tag v1.0), made on a fresh clone
+with an empty build folder, at 8 threads a flow stage, 8 cores for each
+partition's sign-off and 7 for each engine's. It started at 04:17:02 UTC and
+ended at 08:18:06, so it took 4 h 01 min, and make exited 0. Every one of
+the five configurations ended in SIGNOFF PASS under ``signoff run
+--release``, and every own check of both revisions passed, except eco-synth,
+which is open under signoff/pending eco_gates (runs/eco_gates.rst). Scratch
+runs of other forms of the ECO at 4 threads, their review's simulations and a
+CI rehearsal shared the machine with it until about 05:40, so it took longer
+than the first release run, whose layouts it reproduced.
+
+Timeline
+--------
+
+.. list-table:: End of each step (UTC)
+   :header-rows: 1
+
+   * - step
+     - dce_tile
+     - dce_bank
+     - hadar_dce
+     - ECO bank
+   * - synthesis
+     - 04:18
+     - 04:17
+     - 04:17
+     - 04:17
+   * - global routing (11_grt)
+     - 04:23
+     - 04:25
+     - 05:38 (floorplan 05:26, after the bank's views)
+     - not a stage of the ECO
+   * - detailed routing (12_route)
+     - 04:41 (18 min)
+     - 04:53 (28 min)
+     - 06:01 (23 min)
+     - 06:02 (the ECO stage on the routed bank)
+   * - routed hold stage (13_eco)
+     - 04:59
+     - 05:23
+     - 06:28
+     - 06:03 (threshold-voltage step)
+   * - ECO on the routed block (14_fix)
+     - not a partition stage
+     - not a partition stage
+     - 07:07
+     -
+   * - fill and GDS
+     - 05:00
+     - 05:24
+     - 07:08
+     - 06:05
+   * - signoff run --release
+     - 05:11
+     - 05:37
+     - 07:58
+     - 06:18
+
+The ECO engine's sign-off ended at 07:55 beside the base engine's, the
+hand-off of both revisions at 07:13, and the own checks ran from 07:58 to
+08:18. The critical path is the bank's flow, the top's flow and the engine's
+sign-off, in which drc took 2,724 s (base) and 2,792 s (ECO) at 7 cores.
+
+Sign-off verdicts
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - configuration
+     - verdict
+     - setup WNS at SS
+     - hold at FF
+     - power at TT
+     - IR drop
+     - bench MACs a cycle
+   * - dce_tile
+     - SIGNOFF PASS, 29 checks
+     - +30.0 ps
+     - +3.9 ps
+     - 34.0 mW
+     - 0.762%
+     - 118.96
+   * - dce_bank
+     - SIGNOFF PASS, 29 checks
+     - +22.8 ps
+     - +4.8 ps
+     - 79.2 mW
+     - 0.66%
+     - 119.04
+   * - dce_bank_eco
+     - SIGNOFF PASS, 30 checks
+     - +15.0 ps
+     - +4.2 ps
+     - 79.2 mW
+     - 0.66%
+     - 119.04
+   * - hadar_dce
+     - SIGNOFF PASS, 30 checks
+     - +12.2 ps (shift +27.8 ps)
+     - +1.7 ps
+     - 220.6 mW
+     - 0.79%
+     - 118.96
+   * - hadar_dce_eco
+     - SIGNOFF PASS, 31 checks
+     - +12.2 ps (shift +27.8 ps)
+     - +1.7 ps
+     - 220.6 mW
+     - 0.79%
+     - 118.96
+
+TNS is 0 at every level, and the record check passed at each, so every
+figure lies within 2% of runs/signoff.csv. The figures are those of the
+first release run. The lines of the log::
+
+    dce_tile: SIGNOFF PASS dce_tile: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    dce_bank: SIGNOFF PASS dce_bank: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    dce_bank_eco: SIGNOFF PASS dce_bank_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    hadar_dce_eco: SIGNOFF PASS hadar_dce_eco: 31 passed; not applicable: antenna, rebuilt, faults
+    hadar_dce: SIGNOFF PASS hadar_dce: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+Own checks
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - base revision
+     - ECO revision
+   * - flat-SS
+     - pass: setup +12.2 ps, hold +19.1 ps; across partitions +42.2 and
+       +31.6 ps
+     - pass: the same figures
+   * - flat-FF
+     - pass: setup +221.7 ps, hold +1.7 ps; no hold path across partitions
+       among the 2,000 worst endpoints
+     - pass: setup +223.2 ps, hold +1.7 ps; no hold path across partitions
+       among the 2,000 worst endpoints
+   * - interface-SS, interface-FF
+     - pass: the views read at most 30.5 ps (SS, 40 pins) and 5.8 ps (FF,
+       20 pins) below flat timing
+     - pass: the same figures
+   * - scan
+     - pass: tile 2 x 1,666, bank 2 x 1,707; top 13 chains, 21,057 scan
+       flops; scan-ports and its bad inputs pass
+     - pass: the bank's chains 1,713 and 1,707; top 13 chains, 21,063 scan
+       flops
+   * - clock
+     - pass: the top's clk_core registers at 411.0 to 853.8 ps (mean 700.1
+       ps, 3,982 pins), clk_cfg 133.3 to 279.3 ps
+     - pass: the ECO bank's clk_core registers at 222.0 to 325.8 ps (mean
+       282.5 ps, 3,420 pins)
+   * - final-check
+     - pass at every level
+     - pass
+   * - ir-share
+     - pass: worst partition plus top 1.55% against 3.0%
+     - pass: 1.55% against 3.0%
+   * - four-state
+     - pass
+     - pass
+   * - model, model-mutants
+     - pass
+     -
+   * - eco-proof
+     -
+     - pass
+   * - eco-synth
+     -
+     - open (signoff/pending eco_gates): 10 flops and 78 gates added to the
+       arbiter, 175 to the bank, against under 60
+
+Hand-off
+--------
+
+``make handoff`` wrote 24 files and a manifest (MANIFEST.md) for each
+revision, under build/handoff/base and build/handoff/eco, each manifest
+naming commit af29e3e. The ECO manifest lists 11 files that differ from the
+base: the engine's GDS, its three Liberty views and its hierarchy netlist,
+and the bank's GDS, three Liberty views, netlist and SPEF. The engine's GDS
+is 166,217,414 bytes in the ECO revision.
+
+First release run (commit c232c75)
+----------------------------------
+
+The first release run was made on a fresh clone of commit c232c75 with an
+empty build folder, at 8 threads a flow stage, 8 cores for each partition's
+sign-off and 7 for each engine's. It started at 23:22:30 UTC and ended at 02:47:00, so it
 took 3 h 24 min. make exited 2. Every level of the base revision and the ECO
 bank ended in SIGNOFF PASS, and so did every base own check. The ECO engine
 failed only the record check, and five ECO own checks failed on two faults
 of the Makefile and of a report script, which are fixed.
 
-Timeline
---------
+Timeline of the first run
+~~~~~~~~~~~~~~~~~~~~~~~~~
 
 .. list-table:: End of each step (UTC)
    :header-rows: 1
@@ -75,8 +262,8 @@ global-route repair read -491.72, -131.81 and +7.06 ps, its 14_fix rounds
 2% of runs/signoff.csv. The stage databases of the earlier runs were not kept,
 so they were not compared byte for byte.
 
-Sign-off verdicts
------------------
+Sign-off verdicts of the first run
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -143,8 +330,8 @@ lock,design,bench,size,placement,routing,power,parasitics,slack,constrained,exce
 --release -j 10`` was run again on them from 02:43 to 03:25: SIGNOFF PASS,
 31 checks, with the same figures (drc 2,430 s).
 
-Own checks
-----------
+Own checks of the first run
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -228,7 +415,5 @@ model-mutants``): 36 runs and 12 broken models, each as required.
 Wall time
 ---------
 
-The run took 3 h 24 min against the requirement of about six hours. The
-release run has not yet been repeated from a clean checkout with the two
-faults fixed and with the ECO engine's figures recorded, so release 1.0 is not
-marked and no commit is tagged.
+The release run of af29e3e took 4 h 01 min, and the first one 3 h 24 min on
+an otherwise idle machine, against the requirement of about six hours.

@@ -351,6 +351,56 @@ recorded run are also in signoff.csv.
      - 0 router violations; drc and lvs pass
      - 351.864 x 234.360
      - release.rst
+   * - release 1.0 (commit af29e3e, clean checkout)
+     - dce_tile
+     - GDS; SIGNOFF PASS (--release), 29 checks
+     - +30.0 (sign-off)
+     - 0
+     - +3.9 ps (sign-off)
+     - 0
+     - 0 router violations; drc and lvs pass
+     - 89.208 x 100.440
+     - release.rst
+   * - release 1.0 (commit af29e3e, clean checkout)
+     - dce_bank
+     - GDS; SIGNOFF PASS (--release), 29 checks
+     - +22.8 (sign-off)
+     - 0
+     - +4.8 ps (sign-off)
+     - 0
+     - 0 router violations; drc and lvs pass
+     - 150.984 x 212.760
+     - release.rst
+   * - release 1.0 (commit af29e3e, clean checkout)
+     - dce_bank_eco
+     - GDS; SIGNOFF PASS (--release), 30 checks
+     - +15.0 (sign-off)
+     - 0
+     - +4.2 ps (sign-off)
+     - 0
+     - 0 router violations; drc and lvs pass
+     - 150.984 x 212.760
+     - release.rst
+   * - release 1.0 (commit af29e3e, clean checkout)
+     - hadar_dce
+     - GDS; SIGNOFF PASS (--release), 30 checks
+     - +12.2 (sign-off)
+     - 0
+     - +1.7 ps (sign-off)
+     - 0
+     - 0 router violations; drc and lvs pass
+     - 351.864 x 234.360
+     - release.rst
+   * - release 1.0 (commit af29e3e, clean checkout)
+     - hadar_dce_eco
+     - GDS; SIGNOFF PASS (--release), 31 checks
+     - +12.2 (sign-off)
+     - 0
+     - +1.7 ps (sign-off)
+     - 0
+     - 0 router violations; drc and lvs pass
+     - 351.864 x 234.360
+     - release.rst
    * - ECO form with request masks (scripts of af29e3e, scratch RTL)
      - dce_bank_eco
      - patch placed, not routed: 362 cells added, over the 250 allowed

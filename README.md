@@ -17,17 +17,16 @@ the partitions' wiring in pale blue and the top's in amber in the channels.
 
 ## Targets and results
 
-The figures come from the release run, `make -j 3 signoff` on a fresh clone
-of commit c232c75 with an empty build folder (runs/release.rst), unless a row
-names another run. It rebuilt every level of both revisions from the RTL of
-CL-3 (the partitions' RTL is that of 2fa3ae3) and reproduced the layouts
-first made in the partitions' passes and the top's fifth pass (run 16,
-runs/closure.rst). `signoff run --release` judged each level with extracted
-parasitics at SS, TT and FF in both modes: SIGNOFF PASS on dce_tile (29
-checks), dce_bank (29), hadar_dce (30) and dce_bank_eco (30). The ECO
-engine, hadar_dce_eco, passed its 30 checks and failed the record check,
-since runs/signoff.csv held no row of it yet. Once its figures were recorded
-on the same layouts, `signoff run --release` gave SIGNOFF PASS (31 checks).
+The figures come from the release run of release 1.0, `make -j 3 signoff` on
+a fresh clone of commit af29e3e (tag v1.0) with an empty build folder
+(runs/release.rst), unless a row names another run. It rebuilt every level of
+both revisions from the RTL of CL-3 (the partitions' RTL is that of 2fa3ae3)
+and reproduced the layouts first made in the partitions' passes and the top's
+fifth pass (run 16, runs/closure.rst). `signoff run --release` judged each
+level with extracted parasitics at SS, TT and FF in both modes: SIGNOFF PASS
+on dce_tile (29 checks), dce_bank (29), hadar_dce (30), dce_bank_eco (30)
+and hadar_dce_eco (31). make exited 0, and every own check passed, except
+eco-synth, the ECO's gate count, which is open.
 
 ### Base revision
 
@@ -50,8 +49,8 @@ on the same layouts, `signoff run --release` gave SIGNOFF PASS (31 checks).
 | scan chains | every chain shifts | tile 2 x 1,666 and bank 2 x 1,707 on the routed netlists; top 13 chains, 21,057 scan flops across the hierarchy, 2,149 shift cycles | release run, make scan-LEVEL |
 | die area (goal from RTL freeze) | tile 9,000, bank 32,200, engine 82,500 um2 | tile 8,960.1, bank 32,123.4, engine 82,462.8 um2 (sign-off, goals pass) | release run |
 | cells | about 126,000 placed (tile 24,000, bank 19,000, top 11,000) | synthesized: tile 23,954, bank 22,799, top 14,420; placed: tile 26,697, bank 25,504, top 23,286, engine 155,578; sign-off's logic cells across the levels 126,108 | release run |
-| make signoff | about six hours | 3 h 24 min from a clean checkout (both revisions, make exited 2 on the ECO revision's faults listed below) | runs/release.rst |
-| CI | about 20 minutes | 528 s on a fresh clone of c8828e2 with an empty HOME; 2,047 s on one of 8a21649 at the lowest priority beside the release run | .ci/run |
+| make signoff | about six hours | 4 h 01 min from a clean checkout of af29e3e (both revisions, make exited 0), with scratch runs beside it for its first 80 minutes; 3 h 24 min for the first release run on an idle machine | runs/release.rst |
+| CI | about 20 minutes | 559 s on a fresh clone of 0d52ed0 with an empty HOME, at nice 10 beside the release run; 528 s on an idle machine (c8828e2) | .ci/run |
 
 ### ECO revision
 
@@ -60,8 +59,8 @@ The ECO revision is the base top and tiles with the ECO bank (eco/README.md).
 | target | required | measured | run |
 |---|---|---|---|
 | clk_core at SS | 1.0 GHz, WNS >= 0 | ECO bank +15.0 ps, ECO engine +12.2 ps (shift +27.8 ps), TNS 0 (sign-off) | release run |
-| flat timing at SS | WNS >= 0 | +12.2 ps, across partitions +42.2 ps; hold +19.1 ps (make eco-flat-SS) | own checks at eef0610 on the release run's layouts |
-| hold at FF | no violation | ECO bank +4.2 ps, ECO engine +1.7 ps (sign-off); flat +1.7 ps, no hold path across partitions among the 2,000 worst (make eco-flat-FF) | release run; own checks at eef0610 |
+| flat timing at SS | WNS >= 0 | +12.2 ps, across partitions +42.2 ps; hold +19.1 ps (make eco-flat-SS) | release run |
+| hold at FF | no violation | ECO bank +4.2 ps, ECO engine +1.7 ps (sign-off); flat +1.7 ps, no hold path across partitions among the 2,000 worst (make eco-flat-FF) | release run |
 | cells added or moved | at most 250 | 189 added, 0 moved, 15 removed; 478 nets routed again (eco_cells goal passes) | release run |
 | gates added to the arbitration loop | under 60 | 52 logic gates and 26 buffers in the arbiter, 10 flops (make eco-synth), open after three forms (the two others over the 250 cells on the routed bank) | eco/README.md, runs/eco_gates.rst |
 | loop slack at SS after the ECO | within the 100 ps kept | generators +68.6 ps, bank address +215.2 ps routed, 50.7 and 23.8 ps spent | eco/README.md |
@@ -108,7 +107,7 @@ OpenROAD flow scripts install it (`$FLOW_HOME/platforms/asap7`).
 | command | what it does |
 |---|---|
 | `make ci` | the test command: model tests, bench, coverage and mutants of every level, the bank flow check, the early constraint checks and the floorplan check, in three lanes side by side (10 threads) |
-| `make -j 3 signoff` | the release run: both revisions from their sources to GDS with their hand-off (8 threads a stage), `signoff run --release` on each of the five configurations as soon as what it reads is built (the two engines side by side), then the project's own checks on both revisions in four lanes (3 h 24 min from a clean checkout, runs/release.rst; `SIGNOFF_CORES` sets the partitions' sign-off cores, 8 by default, and `SIGNOFF_CORES_TOP` each engine's, 7; `SIGNOFF_MODE=--record` writes the figures to runs/signoff.csv instead) |
+| `make -j 3 signoff` | the release run: both revisions from their sources to GDS with their hand-off (8 threads a stage), `signoff run --release` on each of the five configurations as soon as what it reads is built (the two engines side by side), then the project's own checks on both revisions in four lanes (4 h 01 min from a clean checkout, runs/release.rst; `SIGNOFF_CORES` sets the partitions' sign-off cores, 8 by default, and `SIGNOFF_CORES_TOP` each engine's, 7; `SIGNOFF_MODE=--record` writes the figures to runs/signoff.csv instead) |
 | `make top-place` | every level through synthesis and scan-stitched detailed placement |
 | `make tile-gds bank-gds`, `make tile-views bank-views` | a partition through the tree, hold repair, routing, the routed hold stage, fill and GDS; its abstract and one timing view a corner, with the derates and a 150 ps input edge |
 | `make top-gds`, `make top-fix` | the top through the same stages from the partitions' views, then its ECO on the routed block (14_fix), fill and GDS |
@@ -141,7 +140,15 @@ signoff/pending lists what is still open.
 - eco/README.md: the functional ECO's patches, bench and runs
 - runs/runs.rst and the records beside it, runs/closure.rst the latest
 
-## Status (figures: the release run of commit c232c75, and the runs on its layouts that followed at commits ecd1772 and eef0610, runs/release.rst)
+## Status (figures: the release run of commit af29e3e, runs/release.rst)
+
+Release 1.0 is commit af29e3e, tagged v1.0. Its clean `make -j 3 signoff`
+built both revisions to GDS with their hand-off and ended in SIGNOFF PASS at
+every level of both. The base revision is signed off. The ECO revision is
+signed off by the command, but not against the requirement of under 60 gates
+added to the arbitration loop, which is open (eco_gates below). Commits after
+af29e3e add the proof's bank_enable assertion (eco-proof passes), the record
+of the ECO forms tried and this status.
 
 RTL freeze: declared at commit 2fa3ae3; three changes followed, each for a
 report on a routed layout (doc/spec.rst, "RTL freeze"; doc/design_review.rst,
@@ -150,15 +157,14 @@ CL-1 to CL-3). The tile and the bank are unchanged by all three.
 Closed:
 - the specification, interface manual, review table, Murphi models and the reference model; the read wait is bounded by the round, at most 13,825 refusals in the base revision and 19,010 with the ECO at N = 256 (doc/spec.rst, Read wait), which make model checks with job ends at two and three generators (doc/model_check.rst);
 - the full-size RTL of all three levels; the top bench's eleven runs pass (15 of 15 items) and drive every input from the interface; the bank bench's twelve runs pass; mutants in the release run: tile 26 of 30, bank 30 of 30, top 28 of 30, and 17 to 19 of 20 control, every survivor listed in doc/verification.rst;
-- the base revision from a clean checkout (the release run, 3 h 24 min): SIGNOFF PASS under `signoff run --release` at dce_tile, dce_bank and hadar_dce; make flat-SS and flat-FF pass, and so do every other own check of the base revision (interface, scan, scan-ports, clock, final-check, ir-share, four-state, model);
+- the base revision from a clean checkout (the release run of af29e3e, 4 h 01 min, make exit 0): SIGNOFF PASS under `signoff run --release` at dce_tile, dce_bank and hadar_dce; make flat-SS and flat-FF pass, and so do every other own check of the base revision (interface, scan, scan-ports, clock, final-check, ir-share, four-state, model);
 - the functional ECO on the routed bank (eco/README.md): 189 cells added and none moved against 250, 478 nets routed again, 89 cells moved from RVT to LVT for setup; dce_bank_eco SIGNOFF PASS under `--release` (30 checks); its arbiter proved against a reference written from the specification by k-induction (make eco-proof), and its specification closed where the review found it silent (doc/design_review.rst, ER-1 to ER-4);
-- the ECO engine (the base top and tiles with the ECO bank): SIGNOFF PASS under `--release` (31 checks) on the release run's layouts, after its figures were recorded (runs/release.rst); every own check of the ECO revision passes on those layouts at commit eef0610 (flat, interface, scan, clock, final-check, ir-share, four-state, eco-proof), eco-synth aside;
+- the ECO engine (the base top and tiles with the ECO bank): SIGNOFF PASS under `--release` (31 checks) in the release run; every own check of the ECO revision passes there (flat, interface, scan, clock, final-check, ir-share, four-state, eco-proof), eco-synth aside; make eco-proof also passes at 07bdf2e with bank_enable compared;
 - `make handoff`: both revisions built in the release run, 24 files and a manifest each (doc/integration.rst, Hand-off);
-- CI on a fresh clone in 528 s (c8828e2); 2,047 s on a fresh clone of 8a21649 at the lowest priority beside the release run.
+- CI on a fresh clone in 528 s (c8828e2) on an idle machine, and in 559 s (0d52ed0) at nice 10 beside the release run.
 
 Open (signoff/pending has each that is a miss, with its figure):
-- release 1.0: the release run ended with make's exit status 2. The ECO engine had no recorded figures yet, and two faults of the project's own scripts stopped five ECO own checks (runs/release.rst). Both are fixed, but no clean run has been made with the fixes, so release 1.0 is not marked and no commit is tagged;
-- the ECO's size: its synthesis adds 52 logic gates and 26 buffers to the arbiter (78 against the requirement's 60, make eco-synth), and its patch puts three gates where the plan reserved one, so it spends 50.7 and 23.8 ps of the 100 ps kept (loop table above). Three forms were tried (runs/eco_gates.rst): masking the requests adds 51 gates, but its layout patch adds 362 or 288 cells on the routed bank, over the 250 allowed, and four gate levels to the bank's grant, so the 78-gate form stays;
+- the ECO's size (signoff/pending eco_gates, so the ECO revision is not signed off against it): its synthesis adds 52 logic gates and 26 buffers to the arbiter (78 against the requirement's 60, make eco-synth), and its patch puts three gates where the plan reserved one, so it spends 50.7 and 23.8 ps of the 100 ps kept (loop table above). Three forms were tried (runs/eco_gates.rst): masking the requests adds 51 gates, but its layout patch adds 362 or 288 cells on the routed bank, over the 250 allowed, and four gate levels to the bank's grant, so the 78-gate form stays;
 - the top's hold buffers: 3,877 at the hold stage, most on scan hops between registers on different clock taps and on stream inputs with a zero minimum delay. Ordering the chains by tap would remove an estimated 1,300, not yet built;
 - the arbiter is not fair within a round: a generator whose stall bit is high between its presentations can lose at every presentation until the others have used up most of their jobs. Four generators are counted from the models of two and three, not modelled, and whether result collection can stall a generator in that pattern is not known;
 - the top's GDS holds each standard cell's shapes two or three times, since the merge keeps the platform's and both partitions' copies of each cell.

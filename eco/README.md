@@ -366,4 +366,7 @@ generators' slack misses the loop report's 100 ps margin.
   pin whose access points all lie across a worker's edge would stop the
   router the same way, and the DEF does not show the access points to check
   for it.
-- The top has not been built with the ECO bank's views (build/eco/views).
+- The ECO engine is the base top's database with the ECO bank's views and
+  GDS, so the top was not repaired against the ECO bank's views. Its
+  sign-off and flat timing in the release run read them and pass
+  (runs/release.rst).

@@ -50,7 +50,7 @@ eco-synth, the ECO's gate count, which is open.
 | die area (goal from RTL freeze) | tile 9,000, bank 32,200, engine 82,500 um2 | tile 8,960.1, bank 32,123.4, engine 82,462.8 um2 (sign-off, goals pass) | release run |
 | cells | about 126,000 placed (tile 24,000, bank 19,000, top 11,000) | synthesized: tile 23,954, bank 22,799, top 14,420; placed: tile 26,697, bank 25,504, top 23,286, engine 155,578; sign-off's logic cells across the levels 126,108 | release run |
 | make signoff | about six hours | 4 h 01 min from a clean checkout of af29e3e (both revisions, make exited 0), with scratch runs beside it for its first 80 minutes; 3 h 24 min for the first release run on an idle machine | runs/release.rst |
-| CI | about 20 minutes | 559 s on a fresh clone of 0d52ed0 with an empty HOME, at nice 10 beside the release run; 528 s on an idle machine (c8828e2) | .ci/run |
+| CI | about 20 minutes | 469 s on a fresh clone of 31f8e40 with an empty HOME on an idle machine; 559 s (0d52ed0) at nice 10 beside the release run | .ci/run |
 
 ### ECO revision
 
@@ -161,7 +161,7 @@ Closed:
 - the functional ECO on the routed bank (eco/README.md): 189 cells added and none moved against 250, 478 nets routed again, 89 cells moved from RVT to LVT for setup; dce_bank_eco SIGNOFF PASS under `--release` (30 checks); its arbiter proved against a reference written from the specification by k-induction (make eco-proof), and its specification closed where the review found it silent (doc/design_review.rst, ER-1 to ER-4);
 - the ECO engine (the base top and tiles with the ECO bank): SIGNOFF PASS under `--release` (31 checks) in the release run; every own check of the ECO revision passes there (flat, interface, scan, clock, final-check, ir-share, four-state, eco-proof), eco-synth aside; make eco-proof also passes at 07bdf2e with bank_enable compared;
 - `make handoff`: both revisions built in the release run, 24 files and a manifest each (doc/integration.rst, Hand-off);
-- CI on a fresh clone in 528 s (c8828e2) on an idle machine, and in 559 s (0d52ed0) at nice 10 beside the release run.
+- CI on a fresh clone in 469 s (31f8e40) on an idle machine, and in 559 s (0d52ed0) at nice 10 beside the release run.
 
 Open (signoff/pending has each that is a miss, with its figure):
 - the ECO's size (signoff/pending eco_gates, so the ECO revision is not signed off against it): its synthesis adds 52 logic gates and 26 buffers to the arbiter (78 against the requirement's 60, make eco-synth), and its patch puts three gates where the plan reserved one, so it spends 50.7 and 23.8 ps of the 100 ps kept (loop table above). Three forms were tried (runs/eco_gates.rst): masking the requests adds 51 gates, but its layout patch adds 362 or 288 cells on the routed bank, over the 250 allowed, and four gate levels to the bank's grant, so the 78-gate form stays;

@@ -12,7 +12,8 @@ include tests/four_state/four_state.mk
 include tests/scan/scan.mk
 include flow/eco_checks.mk
 
-.PHONY: ci ci-parts ci-top ci-partitions ci-layout model-test function early floorplan-check signoff signoff-own
+.PHONY: ci ci-parts ci-top ci-partitions ci-layout model-test function early floorplan-check signoff signoff-own tools \
+  tools-negative
 
 # The checks that every landing must pass, in three lanes side by side:
 #   the top's function run, then its and the tile's early checks (4 threads)
@@ -23,7 +24,7 @@ include flow/eco_checks.mk
 # .WAIT needs GNU make 4.4.
 CI_JOBS := 5
 CI_FLOW_THREADS := 4
-CI_PARTS := model-test eco-proof $(addprefix function-,$(LEVELS)) bank-flowcheck $(addprefix early-,$(LEVELS)) floorplan-check
+CI_PARTS := tools-negative model-test eco-proof $(addprefix function-,$(LEVELS)) bank-flowcheck $(addprefix early-,$(LEVELS)) floorplan-check
 
 ci:
 	@$(MAKE) --no-print-directory -j $(CI_JOBS) --output-sync=target --keep-going FLOW_THREADS=$(CI_FLOW_THREADS) ci-parts
@@ -31,7 +32,7 @@ ci:
 
 ci-parts: ci-top ci-partitions ci-layout
 ci-top: function-hadar_dce .WAIT early-hadar_dce .WAIT early-dce_tile
-ci-partitions: model-test .WAIT eco-proof .WAIT function-dce_tile .WAIT function-dce_bank .WAIT bank-flowcheck
+ci-partitions: tools-negative .WAIT model-test .WAIT eco-proof .WAIT function-dce_tile .WAIT function-dce_bank .WAIT bank-flowcheck
 ci-layout: tile-synth bank-synth top-synth .WAIT early-dce_bank .WAIT floorplan-check
 
 model-test:
@@ -76,9 +77,25 @@ floorplan-check: bank-check
 SIGNOFF_RESULTS := build/signoff
 SIGNOFF_MODE ?= --release
 SIGNOFF_CONFIGS := dce_tile dce_bank hadar_dce dce_bank_eco hadar_dce_eco
-signoff:
+signoff: tools
 	@status=0; $(MAKE) --no-print-directory signoff-configs handoff || status=1; \
 	  $(MAKE) --no-print-directory signoff-own || status=1; exit $$status
+
+# Every tool that the release run calls, checked before its first stage: the model checks come last, six hours in.
+RELEASE_TOOLS := signoff yosys openroad sta klayout iverilog vvp verilator sby yices-smt2 rumur cc gzip patch sha256sum \
+  python3
+tools:
+	@missing=; for tool in $(RELEASE_TOOLS); do command -v $$tool > /dev/null || missing="$$missing $$tool"; done; \
+	  $(PYTHON_EXE) -c 'import klayout.db' 2> /dev/null || missing="$$missing $(PYTHON_EXE)(klayout)"; \
+	  test -d $(FLOW_PLATFORM) || missing="$$missing $(FLOW_PLATFORM)"; \
+	  if [ -n "$$missing" ]; then echo "tools: missing$$missing (README, Building)"; exit 1; fi; \
+	  echo "tools: $(words $(RELEASE_TOOLS)) commands, the klayout module and the ASAP7 platform found"
+
+tools-negative:
+	@mkdir -p build
+	@$(MAKE) --no-print-directory tools RELEASE_TOOLS="yosys no_such_tool" > build/tools-negative.log 2>&1 && \
+	  { echo "tools passed a missing command"; exit 1; } || true
+	@grep -q "tools: missing no_such_tool" build/tools-negative.log && echo "tools fails on a missing command, as it must"
 
 signoff_config = signoff run signoff/$(1).toml $(SIGNOFF_MODE) -j $(2) > $(SIGNOFF_RESULTS)-$(1).log 2>&1; \
   echo $$? > $(SIGNOFF_RESULTS)-$(1).rc; echo "$(1): $$(tail -n 1 $(SIGNOFF_RESULTS)-$(1).log)"

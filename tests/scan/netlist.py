@@ -414,6 +414,10 @@ def is_clock_gate(cell):
     return cell.startswith("ICG")
 
 
+def is_lockup_latch(cell):
+    return cell.startswith("DLL")
+
+
 # With scan_en high a scan flop takes SI and a clock gate passes its clock, so the simulated copy leaves D open and
 # ties ENA low. Where SE is not high, the flop takes X or the gate stays shut, and the chain fails.
 def followed_inputs(instance, library, used_inputs):
@@ -580,6 +584,8 @@ def trace_chain(module, bit, library, modules):
                 return flops, partitions, "%s.%s, connected to %d of %d bits" % (
                     plain(instance.name), port, len(connected), len(inner_bits))
             bit = connected[inner_bits.index(end[1])]
+        elif is_lockup_latch(instance.cell) and instance.pins.get("D"):
+            bit = instance.pins["D"][0]
         else:
             pin = single_input(instance, library)
             if pin is None:

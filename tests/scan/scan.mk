@@ -54,7 +54,8 @@ scan-top: $(call scan_netlists,$(top_SCAN_NETLIST) $(tile_SCAN_NETLIST) $(bank_S
 	  --bank-netlist $(bank_SCAN_NETLIST) --cells $(SCAN_CELLS) --out $(SCAN_BUILD)/top
 
 # The check on the tile's netlist with a chain cut, a chain crossed into the other, the two outputs swapped, a
-# clock gate's test enable tied low and no netlist at all. Each must fail with the line given.
+# clock gate's test enable tied low, no netlist at all and a lockup latch that never opens. Each must fail with the
+# line given. A lockup latch on the launching flop's clock must pass.
 SCAN_FAULTS := $(SCAN_BUILD)/faults
 scan_fails = $(SCAN_CHECK) tile --netlist $(1) --cells $(SCAN_CELLS) --out $(SCAN_FAULTS)/$(2) \
   > $(SCAN_FAULTS)/$(2).log 2>&1; status=$$?; \
@@ -73,5 +74,11 @@ scan-tile-faults: $(call scan_netlists,$(tile_SCAN_NETLIST)) $(SCAN_CELLS) $(SCA
 	@$(call scan_fails,$(SCAN_FAULTS)/swapped_outputs.v,swapped_outputs,scan_out[1] shows the pattern of scan_in[0])
 	@$(call scan_fails,$(SCAN_FAULTS)/gate_test_low.v,gate_test_low,is unknown at cycle)
 	@$(call scan_fails,$(SCAN_FAULTS)/no_such_netlist.v,missing_netlist,no netlist)
+	$(SCAN_FAULT) closed_lockup $(tile_SCAN_NETLIST) $(SCAN_FAULTS)/closed_lockup.v --cells $(SCAN_CELLS)
+	@$(call scan_fails,$(SCAN_FAULTS)/closed_lockup.v,closed_lockup,is unknown at cycle)
+	$(SCAN_FAULT) lockup $(tile_SCAN_NETLIST) $(SCAN_FAULTS)/lockup.v --cells $(SCAN_CELLS)
+	$(SCAN_CHECK) tile --netlist $(SCAN_FAULTS)/lockup.v --cells $(SCAN_CELLS) --out $(SCAN_FAULTS)/lockup \
+	  > $(SCAN_FAULTS)/lockup.log 2>&1 && echo "scan check passes a chain through a lockup latch, as it must" || \
+	  { tail -5 $(SCAN_FAULTS)/lockup.log; exit 1; }
 
 .PHONY: scan-sim-always scan-tile scan-bank scan-top scan-tile-faults

@@ -33,7 +33,7 @@ def output_driver(module, bit, library):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("kind", choices=["cut", "crossed", "swapped", "gate"])
+    parser.add_argument("kind", choices=["cut", "crossed", "swapped", "gate", "lockup", "closed_lockup"])
     parser.add_argument("source")
     parser.add_argument("target")
     parser.add_argument("--cells", required=True)
@@ -47,6 +47,28 @@ def main():
         sys.exit("scan fault: %s holds %d modules, one expected" % (args.source, len(modules)))
     module = next(iter(modules.values()))
     library.add_module(module)
+
+    # A lockup latch goes into the hop ahead of chain 0's middle flop, on the clock of the flop before it; the closed
+    # one has its clock held high, so that it never opens.
+    if args.kind in ("lockup", "closed_lockup"):
+        flops, _, _ = netlist.trace_chain(module, "scan_out[0]", library, modules)
+        if len(flops) < 4:
+            sys.exit("scan fault: chain 0 of %s holds %d flops, too few" % (module.name, len(flops)))
+        flop = flops[len(flops) // 2]
+        before = flops[len(flops) // 2 + 1]
+        clock = "1'b1" if args.kind == "closed_lockup" else text_of(text, before.spans["CLK"])
+        data = text_of(text, flop.spans["SI"])
+        latch = "  DLLx1_ASAP7_75t_R scan_fault_lockup (.CLK(%s ), .D(%s ), .Q(scan_fault_lockup_q));\n" % (clock, data)
+        end = text.index("endmodule", module.start)
+        text = text[:end] + latch + text[end:]
+        start, stop = flop.spans["SI"]
+        text = text[:start] + "scan_fault_lockup_q " + text[stop:]
+        header = text.index(");", module.start) + 2
+        text = text[:header] + "\n  wire scan_fault_lockup_q;" + text[header:]
+        print("scan fault %s: SI of %s through a DLLx1 clocked by %s" % (args.kind, netlist.plain(flop.name), clock))
+        with open(args.target, "w") as handle:
+            handle.write(text)
+        return
 
     # A cut ties the SI of chain 0's middle flop low. A crossed chain takes that SI from the middle of chain 1
     # instead. Swapped outputs exchange the drivers of scan_out[0] and scan_out[1]. The gate fault ties the test

@@ -121,6 +121,7 @@ proc dummy_load {inst} {
 
 # each instance in exactly one kind
 set counts {}
+set areas {}
 set details {}
 set resized {}
 set found_synth {}
@@ -168,6 +169,8 @@ foreach inst $instances {
     set kind port
   } elseif {[regexp {^scan_(in|out)_buffer_} $name]} {
     set kind scan
+  } elseif {[regexp {^scan_lockup_[0-9]+$} $name]} {
+    set kind lockup
   } elseif {[string match spare_* $name]} {
     set kind spare
   } else {
@@ -175,6 +178,10 @@ foreach inst $instances {
     dict incr details "repair [prefix $name]"
   }
   dict incr counts $kind
+  if {![$master isBlock]} {
+    set area [expr {[ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+    dict set areas $kind [expr {([dict exists $areas $kind] ? [dict get $areas $kind] : 0.0) + $area}]
+  }
   if {$synthesized && [dict get $synth_master $name] ne $cell} {
     lassign [cell_parts [dict get $synth_master $name]] base drive flavour
     lassign [cell_parts $cell] new_base new_drive new_flavour
@@ -251,10 +258,15 @@ show "repair buffers and repeaters" [count repair]
 show_details repair by
 show "port buffers" [count port]
 show "scan port buffers" [count scan]
+show "scan lockup latches" [count lockup]
 show "spare cells" [count spare]
 set logic 0
-foreach kind {flop gate logic clock clock_load hold repair port scan spare} {
+set logic_area 0.0
+foreach kind {flop gate logic clock clock_load hold repair port scan lockup spare} {
   incr logic [count $kind]
+  if {[dict exists $areas $kind]} {
+    set logic_area [expr {$logic_area + [dict get $areas $kind]}]
+  }
 }
 show "placed logic" $logic
 show "ties" [count tie]
@@ -279,6 +291,25 @@ foreach what {buffer other} {
   show "  $what" [expr {[dict exists $gone $what] ? [dict get $gone $what] : 0}]
 }
 show "synthesized standard cells" $synth_cells
+
+# standard cell area against the rows, which at the top are its channels
+set row_area 0.0
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  set row_area [expr {$row_area + [ord::dbu_to_microns [$box dx]] * [ord::dbu_to_microns [$box dy]]}]
+}
+set hold_area [expr {[dict exists $areas hold] ? [dict get $areas hold] : 0.0}]
+set tap_tie_area 0.0
+foreach kind {tap tie} {
+  if {[dict exists $areas $kind]} {
+    set tap_tie_area [expr {$tap_tie_area + [dict get $areas $kind]}]
+  }
+}
+puts [format "cells %-44s %9.1f" "placed logic area (um2)" $logic_area]
+puts [format "cells %-44s %9.1f" "  of which hold buffers (um2)" $hold_area]
+puts [format "cells %-44s %9.1f" "row area (um2)" $row_area]
+puts [format "cells %-44s %8.1f%%" "rows used by placed logic, taps and ties" \
+  [expr {100.0 * ($logic_area + $tap_tie_area) / $row_area}]]
 if {$logic_driven} {
   show "clock nets driven by logic" $logic_driven
 }

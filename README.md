@@ -61,8 +61,8 @@ The ECO revision is the base top and tiles with the ECO bank (eco/README.md).
 | clk_core at SS | 1.0 GHz, WNS >= 0 | ECO bank +15.0 ps, ECO engine +12.2 ps (shift +27.8 ps), TNS 0 (sign-off) | release run |
 | flat timing at SS | WNS >= 0 | +12.2 ps, across partitions +42.2 ps; hold +19.1 ps (make eco-flat-SS) | release run |
 | hold at FF | no violation | ECO bank +4.2 ps, ECO engine +1.7 ps (sign-off); flat +1.7 ps, no hold path across partitions among the 2,000 worst (make eco-flat-FF) | release run |
-| cells added or moved | at most 250 | 189 added, 0 moved, 15 removed; 478 nets routed again (eco_cells goal passes) | release run |
-| gates added to the arbitration loop | under 60 | 52 logic gates and 26 buffers in the arbiter, 10 flops (make eco-synth), open after three forms (the two others over the 250 cells on the routed bank) | eco/README.md, runs/eco_gates.rst |
+| cells added or moved | at most 250 | 189 added, 0 moved, 19 removed, 73 resized, 604 nets rerouted (sign-off's frozen check on the routed ECO bank against the base; the eco_cells goal passes) | release run |
+| gates added to the arbitration loop | under 60 | 78 at the arbiter (52 logic gates and 26 buffers, with 10 flops) and 175 across the bank (129 logic gates and 46 buffers), both from make eco-synth; open after three forms (the two others over the 250 cells on the routed bank) | eco/README.md, runs/eco_gates.rst |
 | loop slack at SS after the ECO | within the 100 ps kept | generators +68.6 ps, bank address +215.2 ps routed, 50.7 and 23.8 ps spent | eco/README.md |
 | sustained workload | at least 115 MACs a cycle | 119.04 (bank bench), 118.96 (top bench on the ECO RTL) | release run |
 | equivalence | final netlist equal to the patched RTL | equiv and rtl pass at the ECO bank and the ECO engine | release run |
@@ -70,6 +70,17 @@ The ECO revision is the base top and tiles with the ECO bank (eco/README.md).
 | static IR drop | as the base | ECO bank 0.66%, ECO engine 0.79%, worst partition plus top 1.55% against 3.0% (make eco-ir-share) | release run |
 | SLVT share | at most 32% | 0 of 25,666 cells in the ECO bank | release run, make eco-final-check |
 | DRC, LVS | clean | pass at the ECO bank and the ECO engine (91,099 stock markers at the engine, not judged) | release run |
+
+The ECO stage counts its own work differently from sign-off's frozen check:
+it reports 189 cells added, 15 removed, none resized and 478 nets routed
+again (build/eco/route/13_eco.log). Sign-off also counts the four spare flops
+that the patch renames to the ECO's registers as removed, the 73 cells of the
+base among the 89 that the threshold-voltage step swaps from RVT to LVT as
+resized (the other 16 are cells the patch added), and every net whose wires
+differ from the base as rerouted, which takes in neighbours that the router
+moved. make eco-synth compares two syntheses: the arbiter alone gains 78
+gates, and the whole bank 175, since abc maps the flat bank afresh and moves
+gates outside the arbiter too.
 
 The arbitration loop's slack at SS (flow/loop_report.tcl), at the generator
 registers and at the bank address registers. The restructured form keeps 100
@@ -86,10 +97,10 @@ ps for the ECO's extra grant level.
 The macros have typical timing views only, so every figure on a path
 through an SRAM is an estimate (doc/timing.rst gives the derates).
 
-The engine as placed holds 155,529 standard cells against the estimate of
-about 126,000. Sign-off's logic-cell count, which leaves out the flow's hold
-buffers, repeaters, clock cells and ties, was 125,799 on the third pass. The
-tile meets its estimate. The bank (22,799 synthesized against 19,000) and the
+In the release run the engine as placed holds 155,578 standard cells against
+the estimate of about 126,000, and sign-off's logic-cell count, which leaves
+out the flow's hold buffers, repeaters, clock cells and ties, is 126,108
+across the levels. The tile meets its estimate. The bank (22,799 synthesized against 19,000) and the
 top (14,420 at this RTL against 11,000) need more for their 128-bit crossbar and fill queue and
 their result FIFOs, and their planned sizes in doc/spec.rst (Size) are the
 synthesized counts. The cells figure in each locked limits file is a ceiling
@@ -99,13 +110,23 @@ estimates themselves are judged in this table.
 
 ## Building
 
-Required tools: the `signoff` command (the project's sign-off), Yosys with
-read_slang, OpenROAD, Verilator 5, Icarus Verilog, Python 3 with pytest, and
-rumur for the protocol models. The ASAP7 platform is read where the
-OpenROAD flow scripts install it (`$FLOW_HOME/platforms/asap7`).
+Required tools are listed below. `make tools` checks each one that the
+release run calls, and `make signoff` runs it first, so a missing tool stops
+the run at once with its name. The ASAP7 platform is read where the OpenROAD
+flow scripts install it (`$FLOW_HOME/platforms/asap7`).
+
+| tool | used by | install |
+|---|---|---|
+| `signoff` | sign-off of every configuration | the machine's sign-off command, on PATH |
+| Yosys with read_slang, OpenROAD and its `sta`, KLayout, SymbiYosys (`sby`) with `yices-smt2`, Icarus Verilog (`iverilog`, `vvp`), Verilator 5 | synthesis, the flow, GDS, the ECO proof, simulations | the EDA tool set of the OpenROAD flow scripts' installation, on PATH |
+| the `klayout` Python module in `$PYTHON_EXE` | GDS merge and checks, pictures | `$PYTHON_EXE -m pip install klayout` |
+| Python 3 with pytest | model tests, the own checks' scripts | `python3 -m pip install pytest` |
+| rumur and a C compiler | `make model`, `make model-mutants` | `apt-get install rumur gcc` |
+| gzip, patch, sha256sum | libraries, the ECO's patches, stage signatures | `apt-get install gzip patch coreutils` |
 
 | command | what it does |
 |---|---|
+| `make tools` | every tool that the release run calls, failing with the name of one that is missing (`make tools-negative` shows it failing) |
 | `make ci` | the test command: model tests, bench, coverage and mutants of every level, the bank flow check, the early constraint checks and the floorplan check, in three lanes side by side (10 threads) |
 | `make -j 3 signoff` | the release run: both revisions from their sources to GDS with their hand-off (8 threads a stage), `signoff run --release` on each of the five configurations as soon as what it reads is built (the two engines side by side), then the project's own checks on both revisions in four lanes (4 h 01 min from a clean checkout, runs/release.rst; `SIGNOFF_CORES` sets the partitions' sign-off cores, 8 by default, and `SIGNOFF_CORES_TOP` each engine's, 7; `SIGNOFF_MODE=--record` writes the figures to runs/signoff.csv instead) |
 | `make top-place` | every level through synthesis and scan-stitched detailed placement |
@@ -158,7 +179,7 @@ Closed:
 - the specification, interface manual, review table, Murphi models and the reference model; the read wait is bounded by the round, at most 13,825 refusals in the base revision and 19,010 with the ECO at N = 256 (doc/spec.rst, Read wait), which make model checks with job ends at two and three generators (doc/model_check.rst);
 - the full-size RTL of all three levels; the top bench's eleven runs pass (15 of 15 items) and drive every input from the interface; the bank bench's twelve runs pass; mutants in the release run: tile 26 of 30, bank 30 of 30, top 28 of 30, and 17 to 19 of 20 control, every survivor listed in doc/verification.rst;
 - the base revision from a clean checkout (the release run of af29e3e, 4 h 01 min, make exit 0): SIGNOFF PASS under `signoff run --release` at dce_tile, dce_bank and hadar_dce; make flat-SS and flat-FF pass, and so do every other own check of the base revision (interface, scan, scan-ports, clock, final-check, ir-share, four-state, model);
-- the functional ECO on the routed bank (eco/README.md): 189 cells added and none moved against 250, 478 nets routed again, 89 cells moved from RVT to LVT for setup; dce_bank_eco SIGNOFF PASS under `--release` (30 checks); its arbiter proved against a reference written from the specification by k-induction (make eco-proof), and its specification closed where the review found it silent (doc/design_review.rst, ER-1 to ER-4);
+- the functional ECO on the routed bank (eco/README.md): sign-off's frozen check counts 189 cells added and none moved against 250, 19 removed, 73 resized and 604 nets rerouted (the stage's own count is 189 added, 15 removed and 478 nets routed again, then 89 cells moved from RVT to LVT for setup); dce_bank_eco SIGNOFF PASS under `--release` (30 checks); its arbiter proved against a reference written from the specification by k-induction (make eco-proof), and its specification closed where the review found it silent (doc/design_review.rst, ER-1 to ER-4);
 - the ECO engine (the base top and tiles with the ECO bank): SIGNOFF PASS under `--release` (31 checks) in the release run; every own check of the ECO revision passes there (flat, interface, scan, clock, final-check, ir-share, four-state, eco-proof), eco-synth aside; make eco-proof also passes at 07bdf2e with bank_enable compared;
 - `make handoff`: both revisions built in the release run, 24 files and a manifest each (doc/integration.rst, Hand-off);
 - CI on a fresh clone in 469 s (31f8e40) on an idle machine, and in 559 s (0d52ed0) at nice 10 beside the release run.

@@ -299,12 +299,12 @@ so the patch's area was among them. The ECO bank's views were written by
 
 ### Before and after
 
-| figure | base | ECO |
+| figure | base | ECO (the stage's count; sign-off's frozen check) |
 |---|---|---|
-| cells added, moved | | 189, 0 |
-| cells resized | | 89 (RVT to LVT) |
-| cells removed | | 15 |
-| nets routed again | | 478 |
+| cells added, moved | | 189, 0; 189, 0 |
+| cells resized | | 89 swapped RVT to LVT, 16 of them added cells; 73 |
+| cells removed | | 15; 19 with the four spare flops renamed |
+| nets routed again | | 478 whose wires the stage removed; 604 that differ from the base |
 | routing violations | 0 | 0 |
 | setup slack, func, SS | +22.8 ps | +15.0 ps |
 | hold slack, func, FF | +4.8 ps | +4.2 ps |

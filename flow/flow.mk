@@ -64,6 +64,15 @@ top_STITCH_NEEDS := flow/top_places.tcl
 tile_GDS_NEEDS :=
 bank_GDS_NEEDS :=
 top_GDS_NEEDS := $(FLOW_BUILD)/tile/final.gds $(FLOW_BUILD)/bank/final.gds
+# The top's merge keeps one copy of each cell: def2stream.py would add each partition's copy of a cell to the
+# platform's. The partitions keep def2stream.py, which gives them one copy already.
+tile_GDS_SCRIPT := $(FLOW_HOME)/util/def2stream.py
+bank_GDS_SCRIPT := $(FLOW_HOME)/util/def2stream.py
+top_GDS_SCRIPT := flow/merge_gds.py
+tile_GDS_CHECK :=
+bank_GDS_CHECK :=
+top_GDS_CHECK = $(PYTHON_EXE) flow/gds_cells.py $@ --library $(FLOW_CELL_GDS) || { rm -f $@; exit 1; }
+
 
 # The top places the partitions from their views, and the bank's outline follows the tile's.
 tile_NEEDS :=
@@ -161,8 +170,9 @@ $(FLOW_BUILD)/$(1)/final.gds: $(FLOW_BUILD)/$(1)/final.gds.sig
 	GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=$$($(1)_DESIGN) -rd in_def=$(FLOW_BUILD)/$(1)/final.def \
 	  -rd in_files="$(FLOW_CELL_GDS) $$($(1)_GDS_NEEDS)" -rd seal_file= -rd out_file=$$@ \
 	  -rd tech_file=$(FLOW_BUILD)/$(1)/klayout.lyt -rd layer_map= \
-	  -r $(FLOW_HOME)/util/def2stream.py > $(FLOW_BUILD)/$(1)/gds.log 2>&1 || { tail -20 $(FLOW_BUILD)/$(1)/gds.log; exit 1; }
+	  -r $$($(1)_GDS_SCRIPT) > $(FLOW_BUILD)/$(1)/gds.log 2>&1 || { tail -20 $(FLOW_BUILD)/$(1)/gds.log; exit 1; }
 	@! grep -n "ERROR" $(FLOW_BUILD)/$(1)/gds.log
+	$$($(1)_GDS_CHECK)
 $(FLOW_BUILD)/$(1)/final.gds.sig: $(FLOW_BUILD)/$(1)/final.def $$($(1)_GDS_NEEDS)
 
 $(1)-synth: $(FLOW_BUILD)/$(1)/1_synth.v
@@ -197,6 +207,7 @@ $(1)-check: $(FLOW_BUILD)/$(1)/8_place.odb flow/check_floorplan.tcl flow/plan.tc
 endef
 
 $(foreach level,tile bank top,$(eval $(call flow_level,$(level))))
+$(FLOW_BUILD)/top/final.gds.sig: $(top_GDS_SCRIPT)
 
 # partition views for the top: an abstract and one Liberty model per corner, each corner in a session of its own
 define flow_view_corner

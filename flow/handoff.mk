@@ -79,7 +79,7 @@ $(eval $(call handoff_netlist,eco,$(ECO_BANK)))
 # partition LEF, and placed the mirrored tiles at their unmirrored origins.
 HANDOFF_ECO_GDS := $(HANDOFF_WORK)/eco/hadar_dce.gds
 $(HANDOFF_ECO_GDS): $(HANDOFF_TOP)/final.def $(FLOW_BUILD)/tile/final.gds $(ECO_BANK)/final.gds \
-    $(FLOW_VIEWS)/dce_tile.lef $(ECO_VIEWS)/dce_bank.lef
+    $(FLOW_VIEWS)/dce_tile.lef $(ECO_VIEWS)/dce_bank.lef $(top_GDS_SCRIPT)
 	@mkdir -p $(@D)
 	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(FLOW_PLATFORM)/KLayout/asap7.lyt \
 	  --output $(@D)/klayout.lyt --reference-dir $(HANDOFF_TOP) \
@@ -88,8 +88,44 @@ $(HANDOFF_ECO_GDS): $(HANDOFF_TOP)/final.def $(FLOW_BUILD)/tile/final.gds $(ECO_
 	GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=hadar_dce -rd in_def=$(HANDOFF_TOP)/final.def \
 	  -rd in_files="$(FLOW_CELL_GDS) $(FLOW_BUILD)/tile/final.gds $(ECO_BANK)/final.gds" -rd seal_file= \
 	  -rd out_file=$@ -rd tech_file=$(@D)/klayout.lyt -rd layer_map= \
-	  -r $(FLOW_HOME)/util/def2stream.py > $(@D)/gds.log 2>&1 || { tail -20 $(@D)/gds.log; rm -f $@; exit 1; }
+	  -r $(top_GDS_SCRIPT) > $(@D)/gds.log 2>&1 || { tail -20 $(@D)/gds.log; rm -f $@; exit 1; }
 	@! grep -n "ERROR" $(@D)/gds.log
+	$(top_GDS_CHECK)
+
+# Each engine GDS is checked again for the hand-off, which takes the base top's GDS as make top-gds left it.
+define handoff_gds_cells
+$(HANDOFF_WORK)/$(1)/gds_cells.txt: $(2) flow/gds_cells.py
+	@mkdir -p $$(@D)
+	$(PYTHON_EXE) flow/gds_cells.py $(2) --library $(FLOW_CELL_GDS) > $$@.new || { cat $$@.new; rm -f $$@.new; exit 1; }
+	@cat $$@.new
+	mv $$@.new $$@
+endef
+$(eval $(call handoff_gds_cells,base,$(HANDOFF_TOP)/final.gds))
+$(eval $(call handoff_gds_cells,eco,$(HANDOFF_ECO_GDS)))
+
+# The check on the engine streamed as release 1.0 streamed it, with def2stream.py adding each partition's copy of a
+# cell to the platform's, and on a GDS that is not there; the target fails if the check passes either.
+GDS_FAULTS := $(FLOW_BUILD)/gds_faults
+GDS_FAULT_LINE := ^  [A-Za-z0-9_]*: [0-9]* shapes, library [0-9]*$$
+gds_cells_fails = $(PYTHON_EXE) flow/gds_cells.py $(GDS_FAULTS)/$(1).gds --library $(FLOW_CELL_GDS) \
+  > $(GDS_FAULTS)/$(1).log 2>&1; status=$$?; grep -q "$(2)" $(GDS_FAULTS)/$(1).log && test $$status -ne 0 && \
+  echo "gds cells fails on $(1), as it must" || { echo "gds cells passed $(1)"; exit 1; }
+
+gds-cells-faults: $(HANDOFF_TOP)/final.def $(top_GDS_NEEDS) $(top_VIEW_LEFS) flow/gds_cells.py
+	@mkdir -p $(GDS_FAULTS)
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(FLOW_PLATFORM)/KLayout/asap7.lyt \
+	  --output $(GDS_FAULTS)/klayout.lyt --reference-dir $(HANDOFF_TOP) \
+	  --lef-files $(FLOW_PLATFORM)/lef/asap7_tech_1x_201209.lef $(FLOW_CELL_LEFS) $(FLOW_MACRO_LEFS) $(top_VIEW_LEFS) \
+	  --map-files $(wildcard $(FLOW_PLATFORM)/*map)
+	GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=hadar_dce -rd in_def=$(HANDOFF_TOP)/final.def \
+	  -rd in_files="$(FLOW_CELL_GDS) $(top_GDS_NEEDS)" -rd seal_file= -rd out_file=$(GDS_FAULTS)/release_merge.gds \
+	  -rd tech_file=$(GDS_FAULTS)/klayout.lyt -rd layer_map= -r $(FLOW_HOME)/util/def2stream.py \
+	  > $(GDS_FAULTS)/stream.log 2>&1 || { tail -20 $(GDS_FAULTS)/stream.log; exit 1; }
+	@rm -f $(GDS_FAULTS)/missing.gds
+	@$(call gds_cells_fails,release_merge,$(GDS_FAULT_LINE))
+	@$(call gds_cells_fails,missing,cannot read)
+
+.PHONY: gds-cells-faults
 
 # Each file is NAME|SOURCE|MAKE TARGET|SOURCE DATABASES, the databases joined by +. A revision's folder replaces the
 # old one only once every file is there.
@@ -125,10 +161,12 @@ handoff_files = $(foreach file,$(HANDOFF_$(1)),--file $(subst |, ,$(file)))
 
 # The ECO's bank and views are what make eco-bank and make eco-views build, and the ECO manifest compares each file
 # with the base's.
-$(HANDOFF)/base/MANIFEST.md: flow/handoff_manifest.py flow/handoff.mk $(call handoff_field,base,2) \
+$(HANDOFF)/base/MANIFEST.md: flow/handoff_manifest.py flow/handoff.mk $(HANDOFF_WORK)/base/gds_cells.txt \
+    $(call handoff_field,base,2) \
     $(subst +, ,$(call handoff_field,base,4))
 	$(PYTHON_EXE) flow/handoff_manifest.py --revision base --out $(HANDOFF)/base $(call handoff_files,base)
-$(HANDOFF)/eco/MANIFEST.md: flow/handoff_manifest.py flow/handoff.mk $(HANDOFF)/base/MANIFEST.md $(call handoff_field,eco,2) \
+$(HANDOFF)/eco/MANIFEST.md: flow/handoff_manifest.py flow/handoff.mk $(HANDOFF)/base/MANIFEST.md \
+    $(HANDOFF_WORK)/eco/gds_cells.txt $(call handoff_field,eco,2) \
     $(subst +, ,$(call handoff_field,eco,4))
 	$(PYTHON_EXE) flow/handoff_manifest.py --revision eco --out $(HANDOFF)/eco --base $(HANDOFF)/base/MANIFEST.md \
 	  $(call handoff_files,eco)

@@ -519,3 +519,16 @@ eco-signoff: $(ECO_BANK)/final.gds
 	nice -n 19 signoff run signoff/dce_bank_eco.toml -j 4
 
 .PHONY: eco-bank eco-views eco-loop eco-scan eco-signoff
+
+# The top's hold buffers by the path that each fixes, on the routed top, and the hold endpoints that the hold stage
+# faced, on the tree's database, with a few of each kind's worst paths.
+HOLD_CLASSES := $(FLOW_BUILD)/hold_classes
+hold-classes-top: $(FLOW_BUILD)/top/final.odb $(FLOW_BUILD)/top/9_cts.odb flow/hold_classes.tcl $(FLOW_COMMON)
+	@mkdir -p $(HOLD_CLASSES)
+	$(call flow_env,top) HOLD_STAGE=final HOLD_BUFFERS=1 HOLD_OUT=$(HOLD_CLASSES)/buffers.tsv $(OPENROAD) -no_init \
+	  -no_splash -exit -threads $(FLOW_THREADS) -log $(HOLD_CLASSES)/buffers.log flow/hold_classes.tcl > /dev/null
+	$(call flow_env,top) HOLD_STAGE=9_cts HOLD_MARGIN=10 HOLD_OUT=$(HOLD_CLASSES)/endpoints.tsv $(OPENROAD) -no_init \
+	  -no_splash -exit -threads $(FLOW_THREADS) -log $(HOLD_CLASSES)/endpoints.log flow/hold_classes.tcl > /dev/null
+	@grep "^hold classes" $(HOLD_CLASSES)/buffers.log $(HOLD_CLASSES)/endpoints.log
+
+.PHONY: hold-classes-top

@@ -192,6 +192,17 @@ west side likewise. The order is cut into chains of equal length.
 A chain whose last flop would be a synchronizer's first stage takes that flop
 one place in.
 
+The top's chains are stitched again once its clock tree is built
+(flow/scan_restitch.tcl, in the tree stage). The flops of a domain are
+grouped by the clock net at their clock pins, the groups follow the ring in
+the mean order of their members, and the order is cut again into chains of
+equal length. A hop from one clock leaf to another goes through a lockup
+latch (DLLx1), clocked by the launching flop's leaf and transparent while that
+clock is low, so the next flop takes the bit half a period after it was
+launched. In the stitch by location alone, hops between leaves behind
+different taps of the trunk needed three or four hold buffers each against
+the derates on the unshared part of the tree.
+
 .. list-table::
    :header-rows: 1
 

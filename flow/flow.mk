@@ -73,6 +73,10 @@ tile_GDS_CHECK :=
 bank_GDS_CHECK :=
 top_GDS_CHECK = $(PYTHON_EXE) flow/gds_cells.py $@ --library $(FLOW_CELL_GDS) || { rm -f $@; exit 1; }
 
+# The top's tree stage then stitches its chains again by clock leaf, in a session of its own on the saved tree
+# (flow/top_cts.tcl): in the tree's own session, repair_design left the new hops' slew unrepaired. The tree alone
+# must not stand as the stage's result, so a failure removes it.
+top_CTS_AFTER = $(call flow_run,top,9_cts_chains,top_cts) || { rm -f $(FLOW_BUILD)/top/9_cts.odb; exit 1; }
 
 # The top places the partitions from their views, and the bank's outline follows the tile's.
 tile_NEEDS :=
@@ -131,6 +135,7 @@ $(FLOW_BUILD)/$(1)/6_stitch.odb.sig: $$($(1)_STITCH_NEEDS)
 
 $(FLOW_BUILD)/$(1)/9_cts.odb: $(FLOW_BUILD)/$(1)/9_cts.odb.sig
 	$$(call flow_run,$(1),9_cts,clock_tree)
+	$$($(1)_CTS_AFTER)
 $(FLOW_BUILD)/$(1)/9_cts.odb.sig: $(FLOW_BUILD)/$(1)/8_place.odb flow/clock_tree.tcl flow/top_clock.tcl flow/port_balance.tcl $(FLOW_COMMON) \
     constraints/$$($(1)_DESIGN)_flow.sdc
 
@@ -369,6 +374,7 @@ final-check-faults-top: $(FLOW_BUILD)/top/final.def flow/final_check.py
 	@$(call final_fails,m7,top,in the reserved tracks)
 
 .PHONY: final-check-faults final-check-faults-top
+$(FLOW_BUILD)/top/9_cts.odb.sig: flow/top_cts.tcl flow/scan_restitch.tcl
 $(FLOW_BUILD)/top/10_hold.odb.sig: $(FLOW_VIEWS)/dce_tile_fast.lib $(FLOW_VIEWS)/dce_bank_fast.lib flow/hold_patch.tcl
 $(FLOW_BUILD)/top/13_eco.odb.sig: $(FLOW_VIEWS)/dce_tile_fast.lib $(FLOW_VIEWS)/dce_bank_fast.lib flow/hold_patch.tcl
 
@@ -521,14 +527,18 @@ eco-signoff: $(ECO_BANK)/final.gds
 .PHONY: eco-bank eco-views eco-loop eco-scan eco-signoff
 
 # The top's hold buffers by the path that each fixes, on the routed top, and the hold endpoints that the hold stage
-# faced, on the tree's database, with a few of each kind's worst paths.
+# faced, on the tree's database, with a few of each kind's worst paths. HOLD_BUILD names the top's folder, which is
+# read as it stands: the databases are not prerequisites, so that make never runs a flow stage for the report.
+HOLD_BUILD ?= $(FLOW_BUILD)/top
 HOLD_CLASSES := $(FLOW_BUILD)/hold_classes
-hold-classes-top: $(FLOW_BUILD)/top/final.odb $(FLOW_BUILD)/top/9_cts.odb flow/hold_classes.tcl $(FLOW_COMMON)
+hold-classes-top: flow/hold_classes.tcl $(FLOW_COMMON)
 	@mkdir -p $(HOLD_CLASSES)
-	$(call flow_env,top) HOLD_STAGE=final HOLD_BUFFERS=1 HOLD_OUT=$(HOLD_CLASSES)/buffers.tsv $(OPENROAD) -no_init \
-	  -no_splash -exit -threads $(FLOW_THREADS) -log $(HOLD_CLASSES)/buffers.log flow/hold_classes.tcl > /dev/null
-	$(call flow_env,top) HOLD_STAGE=9_cts HOLD_MARGIN=10 HOLD_OUT=$(HOLD_CLASSES)/endpoints.tsv $(OPENROAD) -no_init \
-	  -no_splash -exit -threads $(FLOW_THREADS) -log $(HOLD_CLASSES)/endpoints.log flow/hold_classes.tcl > /dev/null
+	$(call flow_env,top) BUILD_DIR=$(HOLD_BUILD) HOLD_STAGE=final HOLD_BUFFERS=1 HOLD_OUT=$(HOLD_CLASSES)/buffers.tsv \
+	  $(OPENROAD) -no_init -no_splash -exit -threads $(FLOW_THREADS) -log $(HOLD_CLASSES)/buffers.log \
+	  flow/hold_classes.tcl > /dev/null
+	$(call flow_env,top) BUILD_DIR=$(HOLD_BUILD) HOLD_STAGE=9_cts HOLD_MARGIN=10 HOLD_OUT=$(HOLD_CLASSES)/endpoints.tsv \
+	  $(OPENROAD) -no_init -no_splash -exit -threads $(FLOW_THREADS) -log $(HOLD_CLASSES)/endpoints.log \
+	  flow/hold_classes.tcl > /dev/null
 	@grep "^hold classes" $(HOLD_CLASSES)/buffers.log $(HOLD_CLASSES)/endpoints.log
 
 .PHONY: hold-classes-top

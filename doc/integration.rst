@@ -12,7 +12,7 @@ chip's links. The ports and registers are specified in doc/interface.rst.
 Figures in this document name the run that gave them. The top at the
 current RTL (CL-1 to CL-3 in doc/design_review.rst) was signed off in the
 fifth pass (runs/closure.rst, run 16), and the release run of release 1.0
-(commit af29e3e, tag v1.0) rebuilt and signed off that layout and the ECO
+(commit af29e3e) rebuilt and signed off that layout and the ECO
 revision from a clean checkout (runs/release.rst).
 
 Hand-off

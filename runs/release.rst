@@ -8,7 +8,7 @@ the project's own checks of both revisions in four lanes. An own check that
 fails while signoff/pending holds its row is reported open, and one that
 passes while its row is still there fails, since the row must then go.
 
-Release 1.0 is the run of commit af29e3e (tag v1.0), made on a fresh clone
+Release 1.0 is the run of commit af29e3e, made on a fresh clone
 with an empty build folder, at 8 threads a flow stage, 8 cores for each
 partition's sign-off and 7 for each engine's. It started at 04:17:02 UTC and
 ended at 08:18:06, so it took 4 h 01 min, and make exited 0. Every one of

@@ -18,7 +18,7 @@ the partitions' wiring in pale blue and the top's in amber in the channels.
 ## Targets and results
 
 The figures come from the release run of release 1.0, `make -j 3 signoff` on
-a fresh clone of commit af29e3e (tag v1.0) with an empty build folder
+a fresh clone of commit af29e3e with an empty build folder
 (runs/release.rst), unless a row names another run. It rebuilt every level of
 both revisions from the RTL of CL-3 (the partitions' RTL is that of 2fa3ae3)
 and reproduced the layouts first made in the partitions' passes and the top's

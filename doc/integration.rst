@@ -480,11 +480,11 @@ signed off at every level in the release run (runs/release.rst).
        a generator in that pattern is not known.
    * - hold buffers at the top
      - README
-     - 3,877 at the fifth pass's hold stage (4,188 on the fourth pass's
-       top), most on scan hops between registers on
-       different clock taps and on stream inputs with a zero minimum delay.
-       Ordering the chains by tap or a deeper common trunk would remove an
-       estimated 1,300, not yet built.
+     - Release 1.0's routed top holds 4,206: 2,564 on scan hops between
+       clock leaves, 1,146 on stream inputs with a zero minimum delay, 370
+       between top registers, 107 on register port inputs and 19 others
+       (runs/top_hold.rst). The flow after release 1.0 stitches the top's
+       chains by clock leaf with lockup latches; its top is not yet closed.
    * - the ECO's size and loop slack
      - README, signoff/pending eco_gates
      - The arbiter gains 10 flops, 52 logic gates and 26 buffers (78 against
@@ -496,6 +496,9 @@ signed off at every level in the release run (runs/release.rst).
        registers, against the base's routed +119.3 and +239.0 ps.
    * - the top's GDS
      - README
-     - It holds each standard cell's shapes two or three times, since the
-       merge keeps the platform's and both partitions' copies of each cell.
-       hadar_dce.gds in the hand-off is that GDS.
+     - Release 1.0's hadar_dce.gds holds each standard cell's shapes two or
+       three times, since its merge kept the platform's and both partitions'
+       copies of each cell. The merge after release 1.0 (flow/merge_gds.py)
+       defines each cell and macro once and points the partitions' layouts
+       at those structures, and make handoff checks every library cell of
+       both engine GDS files against the platform's (flow/gds_cells.py).

@@ -796,9 +796,10 @@ four times. The placed counts are sign-off's placed_cells (every standard
 cell but taps and fill) on the routed layouts, and make cells-LEVEL gives
 them by kind (flow/cell_breakdown.tcl). Placement adds hold buffers,
 repeaters and the clock trees, about 11% in each partition and 58% in the
-top, where most of its 4,807 hold buffers sit on scan hops between registers
-on different clock taps, whose 5% derates act on the unshared part of the
-tree, and on the stream inputs, whose minimum delay outside is zero. The locked limits hold each level
+top. Of the 4,206 hold buffers of release 1.0's routed top, 2,564 sit on
+scan hops between registers on different clock leaves, whose 5% derates act
+on the unshared part of the tree, and 1,146 on the stream inputs, whose
+minimum delay outside is zero (runs/top_hold.rst). The locked limits hold each level
 under twice its estimate, which leaves room for the half by which synthesis
 settings alone can move a count.
 

@@ -421,3 +421,33 @@ recorded run are also in signoff.csv.
      - not run
      - 150.984 x 212.760
      - eco_gates.rst
+   * - release 1.0 top built again (commit bf71172, empty build folder)
+     - hadar_dce
+     - GDS; the same layout as release 1.0 (23,286 placed cells, 4,206 hold buffers); sign-off not run
+     - +12.2 (flow, 14_fix)
+     - 0
+     - not run
+     - 0
+     - not run
+     - 351.864 x 234.360
+     - top_hold.rst
+   * - chains by clock leaf, first run (flow of eca0b04 with the chain session repairing every long wire)
+     - hadar_dce
+     - GDS; 1,727 hold buffers; sign-off not run
+     - -80.8 (flow, 14_fix)
+     - -1,013.6 (flow)
+     - +5.7 ps (flow, 14_fix)
+     - 0
+     - not run
+     - 351.864 x 234.360
+     - top_hold.rst
+   * - chains by clock leaf, second run (flow of eca0b04)
+     - hadar_dce
+     - routed hold stage (13_eco), 1,712 hold buffers; 14_fix not finished at this record; sign-off not run
+     - -73.8 (flow, 13_eco)
+     - -228.2 (flow)
+     - +2.6 ps (flow, 13_eco)
+     - 0
+     - not run
+     - 351.864 x 234.360
+     - top_hold.rst

@@ -15,6 +15,18 @@ in place by `make picture-engine`: the bank's eight SRAMs in blue in the
 middle, each tile's RAM (red) and register files (purple) at the outer edge,
 the partitions' wiring in pale blue and the top's in amber in the channels.
 
+## Releases
+
+| version | commit | signed off by | what changed |
+|---|---|---|---|
+| 1.0 | af29e3e | `make -j 3 signoff` on a fresh clone of af29e3e with an empty build folder, 4 h 01 min, SIGNOFF PASS under `--release` at every level of both revisions (runs/release.rst) | the base and ECO revisions to GDS with their hand-off |
+| 1.1 | not marked | no clean run yet | the top's chains by clock leaf with lockup latches (runs/top_hold.rst), the engine GDS with each cell defined once, the tool check ahead of the release run, and corrected figures in this README |
+
+Release 1.0 is built again from its own commit: check out af29e3e into an
+empty folder, install rumur (that commit has no tool check), and run
+`make -j 3 signoff`. Commits after it leave its RTL, bench, constraints and
+partition flows as they were.
+
 ## Targets and results
 
 The figures come from the release run of release 1.0, `make -j 3 signoff` on
@@ -108,6 +120,21 @@ at twice the estimate, since synthesis settings alone can move a count by
 half, and sign-off's size check allows 1.5 times the synthesized count; the
 estimates themselves are judged in this table.
 
+### Release 1.1 targets (in progress)
+
+The figures of release 1.1's flow come from one routed top built in this
+checkout's build folder, not from a clean run, and sign-off has not judged it
+(runs/top_hold.rst, second run, through the routed hold stage).
+
+| target | required | release 1.0 | release 1.1's flow |
+|---|---|---|---|
+| hold buffers at the top | at most 2,103 (half of 4,206) | 4,206 (make cells-top) | 1,712 after the routed hold stage; 14_fix not finished |
+| top setup WNS at SS | at least +12.2 ps (shift +27.8 ps) | +12.2 ps (sign-off) | -73.8 ps after the routed hold stage, flow's reading: open |
+| top hold WNS at FF | at least 0 | +1.7 ps (sign-off) | +2.6 ps after the routed hold stage, flow's reading |
+| every level of both revisions | SIGNOFF PASS | pass | not run on the new top; partitions unchanged |
+| flat-SS, flat-FF | pass | pass | not run |
+| engine GDS | each cell defined once | INVx1_ASAP7_75t_R 153 shapes (library 51), 187 structures, 165,722,900 bytes | 51 shapes, 187 structures, 164,004,144 bytes on release 1.0's DEF; 191 structures, 163,863,544 bytes on the first run's 1.1 top |
+
 ## Building
 
 Required tools are listed below. `make tools` checks each one that the
@@ -161,15 +188,22 @@ signoff/pending lists what is still open.
 - eco/README.md: the functional ECO's patches, bench and runs
 - runs/runs.rst and the records beside it, runs/closure.rst the latest
 
-## Status (figures: the release run of commit af29e3e, runs/release.rst)
+## Status (figures: the release run of commit af29e3e, runs/release.rst, unless an item names another run)
 
-Release 1.0 is commit af29e3e, tagged v1.0. Its clean `make -j 3 signoff`
-built both revisions to GDS with their hand-off and ended in SIGNOFF PASS at
-every level of both. The base revision is signed off. The ECO revision is
-signed off by the command, but not against the requirement of under 60 gates
-added to the arbitration loop, which is open (eco_gates below). Commits after
-af29e3e add the proof's bank_enable assertion (eco-proof passes), the record
-of the ECO forms tried and this status.
+Release 1.0 is commit af29e3e. Its clean `make -j 3 signoff` built both
+revisions to GDS with their hand-off and ended in SIGNOFF PASS at every level
+of both. The base revision is signed off. The ECO revision is signed off by
+the command, but not against the requirement of under 60 gates added to the
+arbitration loop, which is open (eco_gates below).
+
+Release 1.1 is in progress and not marked. Its flow stitches the top's chains
+again by clock leaf once the tree is built, with a lockup latch on each hop
+between leaves (runs/top_hold.rst). On the top of that flow the hold stage
+leaves 1,626 hold buffers where release 1.0's left 3,877, but the routed top
+misses setup (-73.8 ps at SS after the routed hold stage, in the flow's own
+reading), so the commits since af29e3e have not been signed
+off and no clean run of them has been made. The partitions' flows, the RTL,
+the bench and the constraints are those of release 1.0.
 
 RTL freeze: declared at commit 2fa3ae3; three changes followed, each for a
 report on a routed layout (doc/spec.rst, "RTL freeze"; doc/design_review.rst,
@@ -182,10 +216,12 @@ Closed:
 - the functional ECO on the routed bank (eco/README.md): sign-off's frozen check counts 189 cells added and none moved against 250, 19 removed, 73 resized and 604 nets rerouted (the stage's own count is 189 added, 15 removed and 478 nets routed again, then 89 cells moved from RVT to LVT for setup); dce_bank_eco SIGNOFF PASS under `--release` (30 checks); its arbiter proved against a reference written from the specification by k-induction (make eco-proof), and its specification closed where the review found it silent (doc/design_review.rst, ER-1 to ER-4);
 - the ECO engine (the base top and tiles with the ECO bank): SIGNOFF PASS under `--release` (31 checks) in the release run; every own check of the ECO revision passes there (flat, interface, scan, clock, final-check, ir-share, four-state, eco-proof), eco-synth aside; make eco-proof also passes at 07bdf2e with bank_enable compared;
 - `make handoff`: both revisions built in the release run, 24 files and a manifest each (doc/integration.rst, Hand-off);
-- CI on a fresh clone in 469 s (31f8e40) on an idle machine, and in 559 s (0d52ed0) at nice 10 beside the release run.
+- CI on a fresh clone in 469 s (31f8e40) on an idle machine, and in 559 s (0d52ed0) at nice 10 beside the release run;
+- the engine GDS defines each cell once (flow/merge_gds.py): on release 1.0's top DEF it draws exactly what the old merge drew, INVx1_ASAP7_75t_R with 51 shapes where the old merge gave 153, and flow/gds_cells.py, run where the top's GDS is built and before each hand-off manifest, fails on the old merge (make gds-cells-faults); the top's DRC and LVS have not yet been run on a GDS of the new merge;
+- `make tools` checks every tool that the release run calls before its first stage.
 
 Open (signoff/pending has each that is a miss, with its figure):
 - the ECO's size (signoff/pending eco_gates, so the ECO revision is not signed off against it): its synthesis adds 52 logic gates and 26 buffers to the arbiter (78 against the requirement's 60, make eco-synth), and its patch puts three gates where the plan reserved one, so it spends 50.7 and 23.8 ps of the 100 ps kept (loop table above). Three forms were tried (runs/eco_gates.rst): masking the requests adds 51 gates, but its layout patch adds 362 or 288 cells on the routed bank, over the 250 allowed, and four gate levels to the bank's grant, so the 78-gate form stays;
-- the top's hold buffers: 3,877 at the hold stage, most on scan hops between registers on different clock taps and on stream inputs with a zero minimum delay. Ordering the chains by tap would remove an estimated 1,300, not yet built;
+- the top of release 1.1's flow (signoff/pending hadar_dce:slack): with the chains stitched by clock leaf it holds 1,712 hold buffers after the routed hold stage against release 1.0's 4,206 (at most 2,103 required), but reads -73.8 ps at SS there in the flow's own reading (release 1.0: -24.9 ps, then +12.2 ps after 14_fix), on the sequencer's path into the activation request gate's registers and on tile 1's field registers, where release 1.0 kept +12.2 ps. A first run that also repaired every long wire in the chain session ended at -80.8 ps on the result unit's reset copy. Sign-off has not been run on either layout (runs/top_hold.rst);
 - the arbiter is not fair within a round: a generator whose stall bit is high between its presentations can lose at every presentation until the others have used up most of their jobs. Four generators are counted from the models of two and three, not modelled, and whether result collection can stall a generator in that pattern is not known;
-- the top's GDS holds each standard cell's shapes two or three times, since the merge keeps the platform's and both partitions' copies of each cell.
+- the top's register-to-register hold buffers (370 in release 1.0) and the stream inputs' (1,146), which the chains' order does not touch; the inputs' minimum delay stays at zero until the chip gives a figure.

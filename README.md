@@ -122,8 +122,9 @@ estimates themselves are judged in this table.
 
 ### Release 1.1 targets (in progress)
 
-The figures of release 1.1's flow come from one routed top built in this
-checkout's build folder, not from a clean run, and sign-off has not judged it
+The figures of release 1.1's flow come from one routed top built with the
+flow of commit eca0b04 on partitions built from release 1.0's flows, not from
+a clean run, and sign-off has not judged it
 (runs/top_hold.rst, second run, through the routed hold stage).
 
 | target | required | release 1.0 | release 1.1's flow |

@@ -443,7 +443,7 @@ recorded run are also in signoff.csv.
      - top_hold.rst
    * - chains by clock leaf, second run (flow of eca0b04)
      - hadar_dce
-     - routed hold stage (13_eco), 1,712 hold buffers; 14_fix not finished at this record; sign-off not run
+     - routed hold stage (13_eco), 1,712 hold buffers; 14_fix stopped with GRT-0116 (17 overflows) after its first round changed 1,257 cells; sign-off not run
      - -73.8 (flow, 13_eco)
      - -228.2 (flow)
      - +2.6 ps (flow, 13_eco)

@@ -182,7 +182,15 @@ spread along two channels, and whose launch and capture clocks part after
 the trunk's fifth buffer) and on tile 1's field registers. These are the
 paths that took release 1.0's five passes to close; with 2,700 fewer hold
 buffers in the channels, every later stage placed and routed the top
-otherwise, and its repairs did not recover them.
+otherwise, and its repairs did not recover them. The top's last ECO
+(14_fix) then changed 1,257 cells and 1,824 nets in its first round, and its
+incremental global route stopped with congestion (GRT-0116, 17 overflows in
+the route_fix log), so the run ends at the routed hold stage.
+
+Next: the two paths that bind are cross-die paths into gated registers that
+the placer spreads over two channels. Placing the activation request gate's
+and tile 1's field registers together, and giving the 14_fix round a cap on
+what it changes, are the next steps; the chains' order and the latches stay.
 
 .. list-table:: The routed top, release 1.0 and the second run
    :header-rows: 1

@@ -129,7 +129,7 @@ a clean run, and sign-off has not judged it
 
 | target | required | release 1.0 | release 1.1's flow |
 |---|---|---|---|
-| hold buffers at the top | at most 2,103 (half of 4,206) | 4,206 (make cells-top) | 1,712 after the routed hold stage; 14_fix not finished |
+| hold buffers at the top | at most 2,103 (half of 4,206) | 4,206 (make cells-top) | 1,712 after the routed hold stage; its 14_fix stopped on global-route congestion (GRT-0116) |
 | top setup WNS at SS | at least +12.2 ps (shift +27.8 ps) | +12.2 ps (sign-off) | -73.8 ps after the routed hold stage, flow's reading: open |
 | top hold WNS at FF | at least 0 | +1.7 ps (sign-off) | +2.6 ps after the routed hold stage, flow's reading |
 | every level of both revisions | SIGNOFF PASS | pass | not run on the new top; partitions unchanged |

@@ -13,7 +13,7 @@ include tests/scan/scan.mk
 include flow/eco_checks.mk
 
 .PHONY: ci ci-parts ci-top ci-partitions ci-layout model-test function early floorplan-check signoff signoff-own tools \
-  tools-negative
+  tools-negative route-violations-faults
 
 # The checks that every landing must pass, in three lanes side by side:
 #   the top's function run, then its and the tile's early checks (4 threads)
@@ -24,7 +24,7 @@ include flow/eco_checks.mk
 # .WAIT needs GNU make 4.4.
 CI_JOBS := 5
 CI_FLOW_THREADS := 4
-CI_PARTS := tools-negative model-test eco-proof $(addprefix function-,$(LEVELS)) bank-flowcheck $(addprefix early-,$(LEVELS)) floorplan-check
+CI_PARTS := tools-negative route-violations-faults model-test eco-proof $(addprefix function-,$(LEVELS)) bank-flowcheck $(addprefix early-,$(LEVELS)) floorplan-check
 
 ci:
 	@$(MAKE) --no-print-directory -j $(CI_JOBS) --output-sync=target --keep-going FLOW_THREADS=$(CI_FLOW_THREADS) ci-parts
@@ -32,7 +32,7 @@ ci:
 
 ci-parts: ci-top ci-partitions ci-layout
 ci-top: function-hadar_dce .WAIT early-hadar_dce .WAIT early-dce_tile
-ci-partitions: tools-negative .WAIT model-test .WAIT eco-proof .WAIT function-dce_tile .WAIT function-dce_bank .WAIT bank-flowcheck
+ci-partitions: tools-negative .WAIT route-violations-faults .WAIT model-test .WAIT eco-proof .WAIT function-dce_tile .WAIT function-dce_bank .WAIT bank-flowcheck
 ci-layout: tile-synth bank-synth top-synth .WAIT early-dce_bank .WAIT floorplan-check
 
 model-test:
@@ -96,6 +96,12 @@ tools-negative:
 	@$(MAKE) --no-print-directory tools RELEASE_TOOLS="yosys no_such_tool" > build/tools-negative.log 2>&1 && \
 	  { echo "tools passed a missing command"; exit 1; } || true
 	@grep -q "tools: missing no_such_tool" build/tools-negative.log && echo "tools fails on a missing command, as it must"
+
+# The count of routing violations that the top's routed ECO (flow/route_fix.tcl) fails on, on a report with one, an
+# empty one, one in another form and a missing one.
+route-violations-faults: flow/route_violations.tcl tests/route_violations.tcl
+	@$(OPENROAD) -no_init -no_splash -exit tests/route_violations.tcl 2>&1 | grep "^route violations:"; \
+	  test $${PIPESTATUS[0]} = 0
 
 signoff_config = signoff run signoff/$(1).toml $(SIGNOFF_MODE) -j $(2) > $(SIGNOFF_RESULTS)-$(1).log 2>&1; \
   echo $$? > $(SIGNOFF_RESULTS)-$(1).rc; echo "$(1): $$(tail -n 1 $(SIGNOFF_RESULTS)-$(1).log)"

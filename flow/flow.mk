@@ -391,13 +391,15 @@ $(FLOW_BUILD)/top/14_fix_second.odb: $(FLOW_BUILD)/top/14_fix_second.odb.sig
 	FIX_FROM=13_eco FIX_TO=14_fix_first $(call flow_run,top,14_fix_first,route_fix)
 	FIX_FROM=14_fix_first FIX_TO=14_fix_second $(call flow_run,top,14_fix_second,route_fix)
 $(FLOW_BUILD)/top/14_fix_second.odb.sig: $(FLOW_BUILD)/top/13_eco.odb flow/route_fix.tcl flow/hold_patch.tcl \
-    eco/cut_ends.py $(FLOW_COMMON) \
+    flow/route_violations.tcl eco/cut_ends.py $(FLOW_COMMON) \
     constraints/hadar_dce_flow.sdc $(FLOW_VIEWS)/dce_tile_fast.lib $(FLOW_VIEWS)/dce_bank_fast.lib
 
 # Then setup by threshold voltage alone on the routed result, which moves no cell and changes no wire: the second
-# round of run 16 ended at -2.2 ps at SS on the descriptor gates' enables, which its own reroute had moved.
+# round of run 16 ended at -2.2 ps at SS on the descriptor gates' enables, which its own reroute had moved. The swaps
+# aim 20 ps past zero, so that sign-off's reading, which matched the flow's to 0.1 ps in release 1.0, keeps at least
+# release 1.0's +12.2 ps: there, aiming at 10 ps, three swaps took -2.2 ps to +12.2 ps, past the margin by chance.
 $(FLOW_BUILD)/top/14_fix.odb: $(FLOW_BUILD)/top/14_fix.odb.sig
-	ECO_ROUTED=$(FLOW_BUILD)/top/14_fix_second.odb ECO_OUT=$(FLOW_BUILD)/top/14_fix.odb ECO_MARGIN=10 \
+	ECO_ROUTED=$(FLOW_BUILD)/top/14_fix_second.odb ECO_OUT=$(FLOW_BUILD)/top/14_fix.odb ECO_MARGIN=20 \
 	  $(call flow_env,top) $(OPENROAD) -no_init -no_splash -exit -threads $(FLOW_THREADS) \
 	  -log $(FLOW_BUILD)/top/14_fix_vt.log flow/eco_timing.tcl > /dev/null || { tail -3 $(FLOW_BUILD)/top/14_fix_vt.log; exit 1; }
 	@grep "^eco timing: .* cells swapped" $(FLOW_BUILD)/top/14_fix_vt.log

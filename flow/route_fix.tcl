@@ -68,7 +68,10 @@ proc pin_slack {pin side} {
   return [expr {$slack eq "" || $slack eq "INF" ? 1e9 : $slack}]
 }
 # A leaf's registers and every pin it drives, the tree's dummy loads (cells whose output is left open) among them;
-# empty if it drives anything else.
+# empty if it drives anything else. A scan lockup latch counts as a register: it stands on the leaf of the flop that
+# launches into it, so that flop and the latch move together, and its output's room and its input's hold are judged
+# as a register's. Left out, the chains by clock leaf put a latch on each of tile 1's four field leaves, and their
+# registers, which took this skew in release 1.0, kept a miss of 59.7 ps at SS after the first round.
 proc leaf_loads {net} {
   set registers {}
   set pins {}
@@ -79,7 +82,7 @@ proc leaf_loads {net} {
     set inst [$iterm getInst]
     set master [[$inst getMaster] getName]
     set pin [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
-    if {[[$iterm getMTerm] getName] eq "CLK" && [string match SDF* $master]} {
+    if {[[$iterm getMTerm] getName] eq "CLK" && ([string match SDF* $master] || [string match DLL* $master])} {
       lappend registers $inst
     } elseif {[regexp {^(INV|BUF|CKINV)} $master] && [[$inst findITerm Y] getNet] eq "NULL"} {
     } else {
@@ -253,10 +256,21 @@ foreach line [split $cut_nets "\n"] {
 puts "route fix: [dict size $touched] cells new, resized or moved; $rerouted nets to route again ($cut_count for cut\
   ends)"
 
+# The new nets are routed among the held wires, whose tracks stay taken, so a channel mouth can be one track short
+# where the round's buffers stand: on the top built with its chains by clock leaf, the first round's 1,824 nets left
+# 17 gcell edges one track over (GRT-0116), all in the south channel. Global routing goes on with them and leaves
+# them to the detailed router, which cleared them there in its first iterations; the stage fails unless the router
+# ends with no violation.
 file mkdir $build/reports
-global_route -congestion_report_file $build/reports/${fix_to}_congestion.rpt -verbose
+global_route -allow_congestion -congestion_report_file $build/reports/${fix_to}_congestion.rpt -verbose
 
 detailed_route -droute_end_iter 64 -output_drc $build/reports/${fix_to}_drc.rpt -verbose 1
+source flow/route_violations.tcl
+set drc_count [routing_violations $build/reports/${fix_to}_drc.rpt]
+if {$drc_count} {
+  error "route fix: $drc_count routing violations left ($build/reports/${fix_to}_drc.rpt)"
+}
+puts "route fix: no routing violation left"
 
 # saved before the check, since extraction drops the router's patches
 save_stage $fix_to

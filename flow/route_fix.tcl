@@ -265,32 +265,10 @@ file mkdir $build/reports
 global_route -allow_congestion -congestion_report_file $build/reports/${fix_to}_congestion.rpt -verbose
 
 detailed_route -droute_end_iter 64 -output_drc $build/reports/${fix_to}_drc.rpt -verbose 1
-
-# A violation that the router leaves is routed again from scratch: the wires of the nets it names are removed and
-# those nets alone routed, twice at most. The second round of the top with its reset copies' gates beside them ended
-# with one M2 spacing violation between a new wire and tile 3's edge, on a net the round had routed again.
 source flow/route_violations.tcl
-set drc_report $build/reports/${fix_to}_drc.rpt
-for {set try 1} {[set drc_count [routing_violations $drc_report]] && $try <= 2} {incr try} {
-  set names [routing_violation_nets $drc_report]
-  set cleared 0
-  foreach name $names {
-    set net [[block] findNet $name]
-    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-      incr cleared
-    }
-  }
-  puts "route fix: $drc_count routing violations left, $cleared of their nets routed again ([join $names { }])"
-  if {!$cleared} {
-    break
-  }
-  file copy -force $drc_report $build/reports/${fix_to}_drc_$try.rpt
-  global_route -allow_congestion -congestion_report_file $build/reports/${fix_to}_congestion_$try.rpt -verbose
-  detailed_route -droute_end_iter 64 -output_drc $drc_report -verbose 1
-}
+set drc_count [routing_violations $build/reports/${fix_to}_drc.rpt]
 if {$drc_count} {
-  error "route fix: $drc_count routing violations left ($drc_report)"
+  error "route fix: $drc_count routing violations left ($build/reports/${fix_to}_drc.rpt)"
 }
 puts "route fix: no routing violation left"
 

@@ -19,21 +19,3 @@ proc routing_violations {file} {
   }
   return $count
 }
-
-# The nets that a report's violations name (their srcs lines), each once.
-proc routing_violation_nets {file} {
-  set handle [open $file]
-  set text [read $handle]
-  close $handle
-  set nets {}
-  foreach line [split $text "\n"] {
-    if {[regexp {^\s+srcs:(.*)$} $line -> sources]} {
-      foreach source [split [string trim $sources] " "] {
-        if {[string match net:* $source] && [string range $source 4 end] ni $nets} {
-          lappend nets [string range $source 4 end]
-        }
-      }
-    }
-  }
-  return $nets
-}

@@ -26,8 +26,3 @@ if {[catch {routing_violations $cases/missing.rpt} message]} {
 if {$failed} {
   error "route violations: the count is wrong on its cases"
 }
-set nets [routing_violation_nets $cases/one.rpt]
-if {$nets ne {net5080 net7196}} {
-  error "route violations: one.rpt names the nets {$nets}, not {net5080 net7196}"
-}
-puts "route violations: one.rpt names net5080 and net7196, as it must"

@@ -382,15 +382,17 @@ $(FLOW_BUILD)/top/13_eco.odb.sig: $(FLOW_VIEWS)/dce_tile_fast.lib $(FLOW_VIEWS)/
 # The top's stages read the partitions' timing views, which the floorplan's database does not record, so each stage
 # runs again when a view's content changes.
 TOP_VIEW_LIBS := $(foreach p,dce_tile dce_bank,$(foreach c,slow typical fast,$(FLOW_VIEWS)/$(p)_$(c).lib))
-$(foreach stage,5_global_place 6_stitch 7_repair 8_place 9_cts 10_hold 11_grt 12_route 13_eco 14_fix_second 14_fix final,\
+$(foreach stage,5_global_place 6_stitch 7_repair 8_place 9_cts 10_hold 11_grt 12_route 13_eco 14_fix_first 14_fix final,\
   $(eval $(FLOW_BUILD)/top/$(stage).odb.sig: $(TOP_VIEW_LIBS)))
 
-# Two rounds: in the fourth pass the first round's own reroute left one net of the result unit's reset 1,721 ps slow
-# at SS (a detour of 88 fF), which only a second round's repair sees.
-$(FLOW_BUILD)/top/14_fix_second.odb: $(FLOW_BUILD)/top/14_fix_second.odb.sig
+# One round. Release 1.0 ran two, since in its fourth pass the first round's own reroute left one net of the result
+# unit's reset 1,721 ps slow at SS (a detour of 88 fF), which only a second round's repair saw; the reset copies'
+# gates now stand beside them (flow/top_places.tcl). On the top of release 1.1's flow the first round ended at
+# -15.3 ps at SS, the threshold-voltage step after it reads +20.8 ps, and a second round ended with an M2 spacing
+# violation at tile 3's edge, which the router left after 64 iterations and again when that net was routed anew.
+$(FLOW_BUILD)/top/14_fix_first.odb: $(FLOW_BUILD)/top/14_fix_first.odb.sig
 	FIX_FROM=13_eco FIX_TO=14_fix_first $(call flow_run,top,14_fix_first,route_fix)
-	FIX_FROM=14_fix_first FIX_TO=14_fix_second $(call flow_run,top,14_fix_second,route_fix)
-$(FLOW_BUILD)/top/14_fix_second.odb.sig: $(FLOW_BUILD)/top/13_eco.odb flow/route_fix.tcl flow/hold_patch.tcl \
+$(FLOW_BUILD)/top/14_fix_first.odb.sig: $(FLOW_BUILD)/top/13_eco.odb flow/route_fix.tcl flow/hold_patch.tcl \
     flow/route_violations.tcl eco/cut_ends.py $(FLOW_COMMON) \
     constraints/hadar_dce_flow.sdc $(FLOW_VIEWS)/dce_tile_fast.lib $(FLOW_VIEWS)/dce_bank_fast.lib
 
@@ -399,11 +401,11 @@ $(FLOW_BUILD)/top/14_fix_second.odb.sig: $(FLOW_BUILD)/top/13_eco.odb flow/route
 # aim 20 ps past zero, so that sign-off's reading, which matched the flow's to 0.1 ps in release 1.0, keeps at least
 # release 1.0's +12.2 ps: there, aiming at 10 ps, three swaps took -2.2 ps to +12.2 ps, past the margin by chance.
 $(FLOW_BUILD)/top/14_fix.odb: $(FLOW_BUILD)/top/14_fix.odb.sig
-	ECO_ROUTED=$(FLOW_BUILD)/top/14_fix_second.odb ECO_OUT=$(FLOW_BUILD)/top/14_fix.odb ECO_MARGIN=20 \
+	ECO_ROUTED=$(FLOW_BUILD)/top/14_fix_first.odb ECO_OUT=$(FLOW_BUILD)/top/14_fix.odb ECO_MARGIN=20 \
 	  $(call flow_env,top) $(OPENROAD) -no_init -no_splash -exit -threads $(FLOW_THREADS) \
 	  -log $(FLOW_BUILD)/top/14_fix_vt.log flow/eco_timing.tcl > /dev/null || { tail -3 $(FLOW_BUILD)/top/14_fix_vt.log; exit 1; }
 	@grep "^eco timing: .* cells swapped" $(FLOW_BUILD)/top/14_fix_vt.log
-$(FLOW_BUILD)/top/14_fix.odb.sig: $(FLOW_BUILD)/top/14_fix_second.odb flow/eco_timing.tcl $(FLOW_COMMON) \
+$(FLOW_BUILD)/top/14_fix.odb.sig: $(FLOW_BUILD)/top/14_fix_first.odb flow/eco_timing.tcl $(FLOW_COMMON) \
     constraints/hadar_dce_func.sdc
 $(FLOW_BUILD)/top/final.odb.sig: $(FLOW_BUILD)/top/14_fix.odb
 top-fix: $(FLOW_BUILD)/top/14_fix.odb

@@ -398,10 +398,12 @@ $(FLOW_BUILD)/top/14_fix_first.odb.sig: $(FLOW_BUILD)/top/13_eco.odb flow/route_
 
 # Then setup by threshold voltage alone on the routed result, which moves no cell and changes no wire: the second
 # round of run 16 ended at -2.2 ps at SS on the descriptor gates' enables, which its own reroute had moved. The swaps
-# aim 20 ps past zero, so that sign-off's reading, which matched the flow's to 0.1 ps in release 1.0, keeps at least
-# release 1.0's +12.2 ps: there, aiming at 10 ps, three swaps took -2.2 ps to +12.2 ps, past the margin by chance.
+# aim 30 ps past zero, for release 1.0's +12.2 ps in the functional mode and +27.8 ps in the shift mode at sign-off:
+# there, aiming at 10 ps, three swaps took -2.2 ps to +12.2 ps, past the margin by chance; on the third run of release
+# 1.1's flow, aiming at 20 ps, sign-off read +18.8 ps in the functional mode but +21.1 ps in the shift mode, on the
+# register port's shadow registers into command_voxels (a bounded crossing that the swaps had left at +22.4 ps).
 $(FLOW_BUILD)/top/14_fix.odb: $(FLOW_BUILD)/top/14_fix.odb.sig
-	ECO_ROUTED=$(FLOW_BUILD)/top/14_fix_first.odb ECO_OUT=$(FLOW_BUILD)/top/14_fix.odb ECO_MARGIN=20 \
+	ECO_ROUTED=$(FLOW_BUILD)/top/14_fix_first.odb ECO_OUT=$(FLOW_BUILD)/top/14_fix.odb ECO_MARGIN=30 \
 	  $(call flow_env,top) $(OPENROAD) -no_init -no_splash -exit -threads $(FLOW_THREADS) \
 	  -log $(FLOW_BUILD)/top/14_fix_vt.log flow/eco_timing.tcl > /dev/null || { tail -3 $(FLOW_BUILD)/top/14_fix_vt.log; exit 1; }
 	@grep "^eco timing: .* cells swapped" $(FLOW_BUILD)/top/14_fix_vt.log

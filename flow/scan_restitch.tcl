@@ -198,7 +198,12 @@ foreach {port bits} [dict get $scan_chains $level] {
       set feed [$previous getNet]
       if {$previous_inst ne "NULL"} {
         set from_clock [[$previous_inst findITerm CLK] getNet]
-        if {$from_clock ne [[$inst findITerm CLK] getNet]} {
+        # A synchronizer's first stage takes no latch after it: it must feed one register of its own clock and
+        # nothing else (sign-off's crossings check), and the latch on the first stage's hop is a second load. With
+        # latches there, the third run's sign-off failed crossings on u_regport.u_status_sync.meta[3] and [4] and
+        # u_regport.u_done_sync.meta[7]. Such a hop keeps its hold buffers, as in release 1.0.
+        set from_synchronizer [regexp $synchronizer_first_stage [string map {\\ {}} [$previous_inst getName]]]
+        if {$from_clock ne [[$inst findITerm CLK] getNet] && !$from_synchronizer} {
           set latch [odb::dbInst_create [block] $lockup_master scan_lockup_$lockups]
           set latch_net [odb::dbNet_create [block] scan_lockup_net_$lockups]
           [$latch findITerm D] connect $feed

@@ -136,8 +136,6 @@ OWN_LANE_3 := clock-tile clock-bank clock-top eco-clock final-check-tile final-c
 OWN_LANE_4 := model model-mutants
 OWN_CHECKS := $(OWN_LANE_1) $(OWN_LANE_2) $(OWN_LANE_3) $(OWN_LANE_4)
 OWN_PENDING_eco-synth := eco_gates
-OWN_PENDING_flat-SS := top_setup
-OWN_PENDING_eco-flat-SS := top_setup
 
 own-lane-%:
 	@mkdir -p $(OWN_RESULTS); : > $(OWN_RESULTS)/lane-$*.txt; for target in $(OWN_LANE_$*); do \

@@ -199,9 +199,17 @@ the mean order of their members, and the order is cut again into chains of
 equal length. A hop from one clock leaf to another goes through a lockup
 latch (DLLx1), clocked by the launching flop's leaf and transparent while that
 clock is low, so the next flop takes the bit half a period after it was
-launched. In the stitch by location alone, hops between leaves behind
-different taps of the trunk needed three or four hold buffers each against
-the derates on the unshared part of the tree.
+launched. A hop from a synchronizer's first stage takes no latch, since that
+stage may feed no register but its own second stage and scan inputs. In the
+stitch by location alone, hops between leaves behind different taps of the
+trunk needed three or four hold buffers each against the derates on the
+unshared part of the tree.
+
+Each unit's copy of the core reset stands at the centre of the registers and
+gates that it reaches, or just past the nearest edge of a partition that
+covers that point, with the inverters and buffers between it and its loads
+beside it (flow/top_places.tcl), so that each of them drives its loads from
+there.
 
 .. list-table::
    :header-rows: 1

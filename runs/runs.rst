@@ -451,3 +451,13 @@ recorded run are also in signoff.csv.
      - not run
      - 351.864 x 234.360
      - top_hold.rst
+   * - reset copies' gates beside them, third run (flow of 106ba4a, one routed ECO round)
+     - hadar_dce
+     - GDS; 1,716 hold buffers, 21,335 placed cells; sign-off FAIL (crossings, clocks, levels, record; slack passes)
+     - +18.8 (sign-off; shift +21.1)
+     - 0
+     - +1.7 ps (sign-off)
+     - 0
+     - 0 router violations; drc and lvs pass
+     - 351.864 x 234.360
+     - top_hold.rst

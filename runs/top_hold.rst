@@ -187,54 +187,210 @@ otherwise, and its repairs did not recover them. The top's last ECO
 incremental global route stopped with congestion (GRT-0116, 17 overflows in
 the route_fix log), so the run ends at the routed hold stage.
 
-Next: the two paths that bind are cross-die paths into gated registers that
-the placer spreads over two channels. Placing the activation request gate's
-and tile 1's field registers together, and giving the 14_fix round a cap on
-what it changes, are the next steps; the chains' order and the latches stay.
+The second run's two binding paths and its congestion were read before the
+third run (the paths at the routed hold stage and after the routed ECO's
+rounds, the placement of every cell on them, and the global-route overflow
+report):
 
-.. list-table:: The routed top, release 1.0 and the second run
+- the result unit's reset copy (core_rst_res_n) reached the head gate of
+  u_result.g_fifo[1] through 17 buffers and 690 ps of wire. The copy stands
+  in the south channel, at the centre of its 231 loads; its shared inverter,
+  which global placement had put in the west channel, and the placement
+  buffers around it stayed there, so the path ran from the south channel to
+  the east one, back through the south to the west, and round again to the
+  east. Each routed ECO round removed a buffer on it and routed the merged
+  net again, and the reroute read up to 18 ps worse than the repair's
+  estimate (-12.4 ps after the second round, -9.0 ps in a third round kept
+  from removing buffers);
+- tile 1's field registers, which release 1.0's routed ECO closed by delaying
+  their clock leaves, kept -59.7 ps after the first round: each of their four
+  leaves now also clocks a lockup latch, and the ECO's skew step took only
+  leaves that reach scan flops alone;
+- the first round's incremental global route overflowed by one track on 17
+  gcell edges, all in the south channel among the held wires.
+
+Third run
+---------
+
+Three changes, each at one of these causes (commit 1712dd5):
+
+- flow/top_places.tcl: each unit's reset copy takes the inverters and buffers
+  between it and its loads beside it, so each of them drives its own loads
+  from the copy; a centre that falls inside a partition moves just past its
+  nearest edge (the result unit's copy to the bank's south edge, the
+  activation unit's to its north edge, the weight loader's to its east edge);
+- flow/route_fix.tcl: the useful-skew step counts a lockup latch on a leaf as
+  one of its registers (the latch and the flop that launches into it move
+  together), global routing goes on through one-track overflow, and the
+  stage fails unless the detailed router ends with no violation
+  (flow/route_violations.tcl, make route-violations-faults);
+- flow/flow.mk: the threshold-voltage step after the routed ECO aims at
+  20 ps instead of 10, for release 1.0's +12.2 ps at sign-off.
+
+Global routing then read -60.2 ps at its first route (second run -1,475.8
+ps, release 1.0 -491.7 ps), -7.8 ps after its first repair round and +0.6
+ps after the second. The hold stage placed 1,624 hold buffers, the routed
+hold stage 86 and the routed ECO 6: 1,716 in all. Detailed routing read
+-42.0 ps at SS, the routed hold stage -53.7 ps, on tile 1's field registers.
+The routed ECO's first round took useful skew on those four leaves (one
+BUFx4 each, bounded by the 30 ps of hold at their D inputs) and on one leaf
+of the result FIFO 3's head, repaired 629 slew limits of the 150 ps bound
+with 926 buffers, changed 1,292 cells and routed 1,860 nets again with no
+violation left: -15.3 ps at SS, +1.7 ps at FF. Its second round (50 cells,
+114 nets) ended with one M2 spacing violation between a rerouted net into
+tile 3 (net7222, to wgt_wr_data[36]) and the tile's edge, which the router
+left through 64 iterations; with that net's wires removed and routed
+again in the same session, the router left two such violations on it (a
+retry that was then taken out of the flow). The threshold-
+voltage step on the first round's routed database swapped 43 cells to LVT
+and read +20.8 ps at SS, so the flow now runs one round (flow/flow.mk), as
+the detour that made release 1.0 run two is gone with the reset copies'
+gates beside them. The run's commands are those of the flow at 8 threads,
+from the second run's global placement (identical up to that stage), in a
+scratch folder; its stages were then taken into the build folder with the
+signatures that make writes.
+
+.. list-table:: The routed top: release 1.0, the second run and the third
    :header-rows: 1
 
    * - figure
      - release 1.0 (routed, final)
-     - chains by clock leaf (routed hold stage, 13_eco)
+     - second run (routed hold stage, 13_eco)
+     - third run (routed, final)
    * - placed cells (placed_cells)
      - 23,286
      - 20,445
+     - 21,335
    * - hold buffers
      - 4,206
      - 1,712
+     - 1,716
    * - repair buffers and repeaters
      - 3,395 (1,308 kept by timing-driven global placement, 1,563 long-wire
        repeaters, 501 slew and load, 23 setup)
      - 2,509 (1,303, 1,132, 14, 60)
+     - 3,390 (1,309, 1,567, 498, 16)
    * - clock cells (with dummy loads)
      - 1,706
      - 1,696
+     - 1,701
    * - scan lockup latches
      - 0
      - 549
+     - 549
    * - port and scan port buffers
+     - 366
      - 366
      - 366
    * - placed logic area, of which hold buffers
      - 3,566.7 um2, 306.6 um2
      - 3,356.9 um2, 124.8 um2
+     - 3,506.8 um2, 125.1 um2
    * - rows used (the channels, 11,913.4 um2 of rows)
      - 30.9%
      - 29.1%
+     - 30.4%
    * - clk_core insertion at the registers (make clock-top)
      - 411.0 to 853.8 ps, mean 700.1 ps
      - not measured
+     - 412.7 to 846.6 ps, mean 703.7 ps at the flops; 658.2 to 893.9 ps at the 501 latches
    * - setup WNS at SS, flow's reading
-     - +12.2 ps (14_fix), sign-off +12.2 ps
+     - +12.2 ps (14_fix)
      - -73.8 ps (13_eco)
-   * - hold WNS at FF, flow's reading
-     - sign-off +1.7 ps
-     - +2.6 ps (13_eco)
+     - +20.8 ps (14_fix)
+   * - setup WNS at SS, sign-off
+     - +12.2 ps
+     - not run
+     - +18.8 ps (shift +21.1 ps)
+   * - hold WNS at FF, sign-off
+     - +1.7 ps
+     - not run
+     - +1.7 ps
 
-Not run on the second run's layout: sign-off, flat-SS and flat-FF, the scan
-shift simulation of the routed engine, the clock report and the power at
-TT. The partitions were not rebuilt from their flows' changes, since they
-have none: their databases and views are those built from release 1.0's
-flow in this session.
+The repair buffers did not fall. Of the third run's 3,390, 1,309 are those
+that timing-driven global placement keeps, as in release 1.0, and about
+half of the long-wire and slew repeaters come from the routed ECO's repair
+of the 150 ps input edge that the partitions' views are written for, which
+the flow can only bound on every net of the top after routing (629
+violations, 926 buffers in the third run's round; 622 and 898 in release
+1.0's first round). The chains' order and the reset copies' gates do not
+touch either cause.
+
+The third run's hold buffers by class (make hold-classes-top on its routed
+top), against release 1.0's:
+
+.. list-table::
+   :header-rows: 1
+
+   * - path that the buffer fixes
+     - release 1.0
+     - third run
+   * - scan hop between top registers, other tap or other leaf
+     - 2,564
+     - 0
+   * - stream input (act_*, wgt_*, res_tready)
+     - 1,146
+     - 1,086
+   * - register port input (cfg_*)
+     - 107
+     - 109
+   * - top register to top register
+     - 370 (sequencer 170, result unit 144, top-level registers 22, activation input 26, others 8)
+     - 504 (sequencer 223, result unit 151, top-level registers 70, activation input 47, others 13)
+   * - partition pin to top register
+     - 11
+     - 11
+   * - scan enable and scan inputs
+     - 8
+     - 6
+   * - all
+     - 4,206
+     - 1,716
+
+No hold buffer stands on a scan hop: the latches take the hops between
+leaves. The register-to-register buffers rose by 134 with the new placement
+and tree; they and the stream inputs' are the next to read.
+
+The third run's engine, drawn from its GDS with the partitions' layouts in
+place (``make picture-engine PICTURE_ENGINE_PNG=runs/hadar_dce_engine_1_1.png``,
+flow/picture_engine.py): the top's wiring in amber in the channels.
+
+.. image:: hadar_dce_engine_1_1.png
+
+Sign-off of the third run
+-------------------------
+
+``make signoff-hadar_dce signoff-hadar_dce_eco`` (``signoff run
+--release``, 7 cores each, side by side) on the third run's top, then make
+flat-SS, flat-FF, interface-SS, interface-FF, scan-top, scan-ports,
+clock-top, final-check-top and cells-top one by one, all in the same build
+folder:
+
+- hadar_dce: SIGNOFF FAIL, 25 checks passed; failed crossings, clocks,
+  slack, levels and record. slack fails only on its pending row, which must
+  go: setup at SS +18.8 ps (func) and +21.1 ps (shift), hold at FF +1.7 ps
+  (act_extent[12] to fill_extent[12]), TNS 0. crossings: the lockup latches
+  after u_regport.u_status_sync.meta[3] and [4] and u_regport.u_done_sync.meta[7]
+  are second loads of those first stages. clocks: 63.1 ps of slew at TT
+  (limit 60) at 7 of 4,864 clock pins, all on the clk_cfg leaf net5440,
+  which a CTS repeater (wire5440, BUFx6f) drives from 30 um away and which
+  also clocks scan_lockup_528 (70.8 ps at SS in the flow's own reading).
+  levels: the partitions had no sign-off run in that build folder. record:
+  timed endpoints 21,365 against 20,267 (the latches), power 5.5 mW against
+  220.6 mW, the top's cells alone without the partitions' runs. drc (173 of
+  864 windows) and lvs pass on the GDS of the new merge;
+- hadar_dce_eco: the same failures; its frozen check passes against the new
+  top;
+- make flat-SS passes (setup +21.1 ps, across partitions +35.6 ps, hold
+  +16.1 ps), flat-FF passes (hold +1.7 ps, setup +207.2 ps, no hold path
+  across partitions among the 2,000 worst), and so do interface-SS,
+  interface-FF, scan-top (every chain of the routed engine shifts through
+  the latches), scan-ports, clock-top and final-check-top.
+
+What follows, in the flow at the head of the branch (not yet run to the
+end): no latch after a synchronizer's first stage (the chain session then
+leaves 546 latches, and every first stage feeds its second stage and one
+flop's scan input, as in release 1.0); the threshold-voltage step aims at
+30 ps, for the shift mode's +27.8 ps. The clk_cfg leaf's slew is not yet
+mended.
+

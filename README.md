@@ -20,7 +20,7 @@ the partitions' wiring in pale blue and the top's in amber in the channels.
 | version | commit | signed off by | what changed |
 |---|---|---|---|
 | 1.0 | af29e3e | `make -j 3 signoff` on a fresh clone of af29e3e with an empty build folder, 4 h 01 min, SIGNOFF PASS under `--release` at every level of both revisions (runs/release.rst) | the base and ECO revisions to GDS with their hand-off |
-| 1.1 | not marked | no clean run yet | the top's chains by clock leaf with lockup latches (runs/top_hold.rst), the engine GDS with each cell defined once, the tool check ahead of the release run, and corrected figures in this README |
+| 1.1 | not marked | no clean run yet; the top of its flow fails sign-off (Status) | the top's chains by clock leaf with lockup latches, the reset copies' gates beside them, one routed ECO round (runs/top_hold.rst); the engine GDS with each cell defined once; the tool check ahead of the release run; corrected figures in this README |
 
 Release 1.0 is built again from its own commit: check out af29e3e into an
 empty folder, install rumur (that commit has no tool check), and run
@@ -122,19 +122,41 @@ estimates themselves are judged in this table.
 
 ### Release 1.1 targets (in progress)
 
-The figures of release 1.1's flow come from one routed top built with the
-flow of commit eca0b04 on partitions built from release 1.0's flows, not from
-a clean run, and sign-off has not judged it
-(runs/top_hold.rst, second run, through the routed hold stage).
+The figures of release 1.1's flow come from the third run of the top
+(runs/top_hold.rst): the top built by the flow of commit 106ba4a on partitions
+built from release 1.0's flows, its engine and ECO engine judged by
+`make signoff-hadar_dce signoff-hadar_dce_eco` (`signoff run --release`) and
+its own checks run one by one in the same build folder. It is not a clean
+run: release 1.1 is marked by one, which has not been made yet.
 
-| target | required | release 1.0 | release 1.1's flow |
+| target | required | release 1.0 | release 1.1's flow (third run) |
 |---|---|---|---|
-| hold buffers at the top | at most 2,103 (half of 4,206) | 4,206 (make cells-top) | 1,712 after the routed hold stage; its 14_fix stopped on global-route congestion (GRT-0116) |
-| top setup WNS at SS | at least +12.2 ps (shift +27.8 ps) | +12.2 ps (sign-off) | -73.8 ps after the routed hold stage, flow's reading: open |
-| top hold WNS at FF | at least 0 | +1.7 ps (sign-off) | +2.6 ps after the routed hold stage, flow's reading |
-| every level of both revisions | SIGNOFF PASS | pass | not run on the new top; partitions unchanged |
-| flat-SS, flat-FF | pass | pass | not run |
-| engine GDS | each cell defined once | INVx1_ASAP7_75t_R 153 shapes (library 51), 187 structures, 165,722,900 bytes | 51 shapes, 187 structures, 164,004,144 bytes on release 1.0's DEF; 191 structures, 163,863,544 bytes on the first run's 1.1 top |
+| hold buffers at the top | at most 2,103 (half of 4,206) | 4,206 (make cells-top) | 1,716 (make cells-top): 1,086 on stream inputs, 504 between top registers, 109 on register port inputs, 11 from partition pins, 6 on scan ports, none on scan hops (make hold-classes-top) |
+| top setup WNS at SS | at least +12.2 ps (shift at least +27.8 ps) | +12.2 ps, shift +27.8 ps (sign-off) | +18.8 ps in the functional mode (met), +21.1 ps in the shift mode (missed by 6.7 ps, on the register port's shadow registers into command_voxels, a bounded crossing) (sign-off) |
+| top hold WNS at FF | at least 0 | +1.7 ps (sign-off) | +1.7 ps (sign-off, act_extent[12] to fill_extent[12]) |
+| every level of both revisions | SIGNOFF PASS | pass | hadar_dce and hadar_dce_eco SIGNOFF FAIL: crossings (a lockup latch after three synchronizer first stages), clocks (63.1 ps of slew at TT against 60 on the clk_cfg leaf net5440), levels and record (no partition run in the same build folder; power and timed endpoints moved); the frozen check of the ECO engine passes on the new top; {PARTS} |
+| flat-SS, flat-FF | pass | pass | flat-SS pass (setup +21.1 ps, across partitions +35.6 ps; hold +16.1 ps), flat-FF pass (hold +1.7 ps, no hold path across partitions among the 2,000 worst); eco-flat-SS and eco-flat-FF {ECOFLAT} |
+| engine GDS | each cell defined once | INVx1_ASAP7_75t_R 153 shapes (library 51), 187 structures, 165,722,900 bytes | each library cell as the platform draws it (make's check at the top's GDS and each hand-off); 189 structures, 164,031,262 bytes (base), 164,443,242 bytes (ECO engine) |
+
+The job's figures before and after, on the routed top:
+
+| figure | release 1.0 | release 1.1's flow (third run) |
+|---|---|---|
+| placed cells | 23,286 | 21,335 |
+| synthesized logic still placed | 13,611 | 13,611 |
+| hold buffers | 4,206 | 1,716 |
+| repair buffers and repeaters | 3,395: 1,308 from timing-driven global placement, 1,563 long-wire, 501 slew and load, 23 setup | 3,390: 1,309, 1,567, 498, 16 |
+| clock cells with dummy loads | 1,706 | 1,701 |
+| scan lockup latches | 0 | 549 |
+| port and scan port buffers | 366 | 366 |
+| placed logic area, of which hold buffers | 3,566.7 um2, 306.6 um2 | 3,506.8 um2, 125.1 um2 |
+| channels' rows used (11,913.4 um2) | 30.9% | 30.4% |
+| clk_core insertion at the flops (make clock-top) | 411.0 to 853.8 ps, mean 700.1, spread 442.7 | 412.7 to 846.6 ps, mean 703.7, spread 434.0; the latches 658.2 to 893.9 ps |
+| engine power at TT, workload activity (sign-off) | 220.6 mW (release run) | {POWER_AFTER} |
+
+The repair buffers did not fall: 1,309 are kept by timing-driven global
+placement, and the routed ECO's repair of the partitions' 150 ps input edge
+adds about 900 in both (runs/top_hold.rst).
 
 ## Building
 
@@ -199,12 +221,19 @@ arbitration loop, which is open (eco_gates below).
 
 Release 1.1 is in progress and not marked. Its flow stitches the top's chains
 again by clock leaf once the tree is built, with a lockup latch on each hop
-between leaves (runs/top_hold.rst). On the top of that flow the hold stage
-leaves 1,626 hold buffers where release 1.0's left 3,877, but the routed top
-misses setup (-73.8 ps at SS after the routed hold stage, in the flow's own
-reading), so the commits since af29e3e have not been signed
-off and no clean run of them has been made. The partitions' flows, the RTL,
-the bench and the constraints are those of release 1.0.
+between leaves, and puts each unit's reset copy with its inverters and
+buffers at the centre of its loads (runs/top_hold.rst, third run). On the
+top of that flow, built in a working build folder on partitions from release
+1.0's flows, the top holds 1,716 hold buffers against release 1.0's 4,206,
+sign-off reads +18.8 ps of setup at SS in the functional mode and +21.1 ps in
+shift (release 1.0: +12.2 and +27.8 ps), and +1.7 ps of hold at FF, and
+make flat-SS and flat-FF pass; but sign-off fails on that top in crossings
+and clocks, both from the lockup latches, and the shift mode misses release
+1.0's figure by 6.7 ps (Open, below). The flow at the head of this branch
+mends the crossings and aims the last setup step at 30 ps, and has not been
+run to the end. No clean run of release 1.1 has been made, so
+nothing after af29e3e is signed off. The partitions' flows, the RTL, the
+bench and the constraints are those of release 1.0.
 
 RTL freeze: declared at commit 2fa3ae3; three changes followed, each for a
 report on a routed layout (doc/spec.rst, "RTL freeze"; doc/design_review.rst,
@@ -218,11 +247,11 @@ Closed:
 - the ECO engine (the base top and tiles with the ECO bank): SIGNOFF PASS under `--release` (31 checks) in the release run; every own check of the ECO revision passes there (flat, interface, scan, clock, final-check, ir-share, four-state, eco-proof), eco-synth aside; make eco-proof also passes at 07bdf2e with bank_enable compared;
 - `make handoff`: both revisions built in the release run, 24 files and a manifest each (doc/integration.rst, Hand-off);
 - CI on a fresh clone in 469 s (31f8e40) on an idle machine, and in 559 s (0d52ed0) at nice 10 beside the release run;
-- the engine GDS defines each cell once (flow/merge_gds.py): on release 1.0's top DEF it draws exactly what the old merge drew, INVx1_ASAP7_75t_R with 51 shapes where the old merge gave 153, and flow/gds_cells.py, run where the top's GDS is built and before each hand-off manifest, fails on the old merge (make gds-cells-faults); the top's DRC and LVS have not yet been run on a GDS of the new merge;
+- the engine GDS defines each cell once (flow/merge_gds.py): on release 1.0's top DEF it draws exactly what the old merge drew, INVx1_ASAP7_75t_R with 51 shapes where the old merge gave 153, and flow/gds_cells.py, run where the top's GDS is built and before each hand-off manifest, fails on the old merge (make gds-cells-faults); on the third run's top (189 structures) sign-off's drc (173 of 864 windows, 91,631 stock markers not judged) and lvs pass for both engines;
 - `make tools` checks every tool that the release run calls before its first stage.
 
 Open (signoff/pending has each that is a miss, with its figure):
 - the ECO's size (signoff/pending eco_gates, so the ECO revision is not signed off against it): its synthesis adds 52 logic gates and 26 buffers to the arbiter (78 against the requirement's 60, make eco-synth), and its patch puts three gates where the plan reserved one, so it spends 50.7 and 23.8 ps of the 100 ps kept (loop table above). Three forms were tried (runs/eco_gates.rst): masking the requests adds 51 gates, but its layout patch adds 362 or 288 cells on the routed bank, over the 250 allowed, and four gate levels to the bank's grant, so the 78-gate form stays;
-- the top of release 1.1's flow (signoff/pending hadar_dce:slack): with the chains stitched by clock leaf it holds 1,712 hold buffers after the routed hold stage against release 1.0's 4,206 (at most 2,103 required), but reads -73.8 ps at SS there in the flow's own reading (release 1.0: -24.9 ps, then +12.2 ps after 14_fix), on the sequencer's path into the activation request gate's registers and on tile 1's field registers, where release 1.0 kept +12.2 ps. A first run that also repaired every long wire in the chain session ended at -80.8 ps on the result unit's reset copy. Sign-off has not been run on either layout (runs/top_hold.rst);
+- the top of release 1.1's flow (runs/top_hold.rst, third run; signoff/pending hadar_dce:crossings, :clocks, :levels, :record and the same for hadar_dce_eco): its hold buffers (1,716) meet the job's target, but sign-off fails it on three synchronizer first stages that feed a lockup latch (crossings; mended in flow/scan_restitch.tcl at 20fe498, not yet routed), on 63.1 ps of clock slew at TT against 60 at the clk_cfg leaf net5440, which a CTS repeater drives from 30 um away and which also clocks a latch (clocks; not yet mended), and on levels and record, which need the partitions' runs beside the top's and a new record once the top passes. Its shift-mode setup (+21.1 ps) misses release 1.0's +27.8 ps; the flow now aims the threshold-voltage step at 30 ps. The repair buffers (3,390 against 3,395) did not fall;
 - the arbiter is not fair within a round: a generator whose stall bit is high between its presentations can lose at every presentation until the others have used up most of their jobs. Four generators are counted from the models of two and three, not modelled, and whether result collection can stall a generator in that pattern is not known;
-- the top's register-to-register hold buffers (370 in release 1.0) and the stream inputs' (1,146), which the chains' order does not touch; the inputs' minimum delay stays at zero until the chip gives a figure.
+- the top's register-to-register hold buffers (370 in release 1.0, 504 in the third run) and the stream inputs' (1,146, and 1,086), which the chains' order does not touch; the inputs' minimum delay stays at zero until the chip gives a figure.

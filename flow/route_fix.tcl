@@ -37,6 +37,63 @@ proc report_state {label} {
 }
 report_state before
 
+# Clock slew. Sign-off bounds the slew at every clock pin to 60 ps at TT. The top's leaves are bound by their wires,
+# whose slew at TT is about nine tenths of that at SS here (net5440 of clk_cfg: 70.8 ps at SS, 63.1 ps at TT on the
+# third run of release 1.1's flow, a CTS repeater 30 um from its 16 loads and a lockup latch). So a clock net whose
+# pins read over 60 ps at SS has its driving buffer sized up, a step at a time, until they read under it or the
+# driver is the largest; the ECO's placement and routing below then take the resized cell like any other.
+set clock_slew_bound 60.0
+set buffer_steps {BUFx2 BUFx3 BUFx4 BUFx4f BUFx5 BUFx6f BUFx8 BUFx10 BUFx12 BUFx12f BUFx16f BUFx24}
+proc clock_net_slew {net} {
+  set worst 0.0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      set slew [get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] slew_max]
+      if {$slew ne "" && $slew > $worst} {
+        set worst $slew
+      }
+    }
+  }
+  return $worst
+}
+set clock_nets {}
+foreach inst [[block] getInsts] {
+  set clock_pin [$inst findITerm CLK]
+  if {$clock_pin ne "NULL" && [$clock_pin getNet] ne "NULL"} {
+    dict set clock_nets [[$clock_pin getNet] getName] [$clock_pin getNet]
+  }
+}
+set clock_resized 0
+dict for {name net} $clock_nets {
+  set slew [clock_net_slew $net]
+  if {$slew <= $clock_slew_bound} {
+    continue
+  }
+  set driver {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    }
+  }
+  set before $slew
+  while {$driver ne "" && $slew > $clock_slew_bound &&
+      [regexp {^(BUFx[0-9]+f?)(_ASAP7_75t_[RL])$} [[$driver getMaster] getName] -> size flavour]} {
+    set step [lsearch -exact $buffer_steps $size]
+    if {$step < 0 || $step == [llength $buffer_steps] - 1} {
+      break
+    }
+    replace_cell [get_cells [$driver getName]] [lindex $buffer_steps [expr {$step + 1}]]$flavour
+    set slew [clock_net_slew $net]
+  }
+  set master [expr {$driver eq "" ? "no driver" : [[$driver getMaster] getName]}]
+  puts [format "route fix: clock net %s, %.1f ps at SS, now %.1f ps, driven by %s" $name $before $slew $master]
+  if {$slew > $clock_slew_bound} {
+    puts "route fix: clock net $name keeps its slew over $clock_slew_bound ps"
+  }
+  incr clock_resized
+}
+puts "route fix: $clock_resized clock nets over $clock_slew_bound ps at SS"
+
 # cells as they stand: name, master and place
 set before {}
 foreach inst [[block] getInsts] {

@@ -378,19 +378,34 @@ folder:
   levels: the partitions had no sign-off run in that build folder. record:
   timed endpoints 21,365 against 20,267 (the latches), power 5.5 mW against
   220.6 mW, the top's cells alone without the partitions' runs. drc (173 of
-  864 windows) and lvs pass on the GDS of the new merge;
+  864 windows) and lvs pass on the GDS of the new merge. dce_tile, dce_bank
+  and dce_bank_eco were then signed off in the same folder (SIGNOFF PASS,
+  the figures of release 1.0: their layouts are release 1.0's), and
+  ``signoff run signoff/hadar_dce.toml --only power,levels`` beside them
+  passed levels and read 220.57 mW at TT (release 1.0: 220.571 mW), of which
+  the top's own cells are 5.53 mW in both;
 - hadar_dce_eco: the same failures; its frozen check passes against the new
   top;
 - make flat-SS passes (setup +21.1 ps, across partitions +35.6 ps, hold
   +16.1 ps), flat-FF passes (hold +1.7 ps, setup +207.2 ps, no hold path
   across partitions among the 2,000 worst), and so do interface-SS,
   interface-FF, scan-top (every chain of the routed engine shifts through
-  the latches), scan-ports, clock-top and final-check-top.
+  the latches), scan-ports, clock-top and final-check-top; on the ECO engine
+  eco-flat-SS (setup +15.0 ps, the ECO bank's own path), eco-flat-FF (hold
+  +1.7 ps), eco-interface-SS, eco-interface-FF, eco-scan-top, eco-clock and
+  eco-final-check pass. Not run on this top: ir-share, eco-ir-share,
+  four-state, eco-four-state, model and the other checks of the release run
+  that read no top layout.
 
 What follows, in the flow at the head of the branch (not yet run to the
 end): no latch after a synchronizer's first stage (the chain session then
 leaves 546 latches, and every first stage feeds its second stage and one
 flop's scan input, as in release 1.0); the threshold-voltage step aims at
-30 ps, for the shift mode's +27.8 ps. The clk_cfg leaf's slew is not yet
-mended.
+30 ps, for the shift mode's +27.8 ps; and the routed ECO sizes up the
+driving buffer of a clock net whose pins read over 60 ps at SS, a step at a
+time (about 54 ps at TT on these wire-bound leaves). Run alone on the third
+run's routed top (its final database and extracted wires), that step takes
+net5440's driver from BUFx6f to BUFx16f (70.8 to 58.0 ps at SS) and
+net5442's to BUFx8 (60.6 to 57.7 ps); it has not yet run inside a routed
+round.
 

@@ -134,8 +134,8 @@ run: release 1.1 is marked by one, which has not been made yet.
 | hold buffers at the top | at most 2,103 (half of 4,206) | 4,206 (make cells-top) | 1,716 (make cells-top): 1,086 on stream inputs, 504 between top registers, 109 on register port inputs, 11 from partition pins, 6 on scan ports, none on scan hops (make hold-classes-top) |
 | top setup WNS at SS | at least +12.2 ps (shift at least +27.8 ps) | +12.2 ps, shift +27.8 ps (sign-off) | +18.8 ps in the functional mode (met), +21.1 ps in the shift mode (missed by 6.7 ps, on the register port's shadow registers into command_voxels, a bounded crossing) (sign-off) |
 | top hold WNS at FF | at least 0 | +1.7 ps (sign-off) | +1.7 ps (sign-off, act_extent[12] to fill_extent[12]) |
-| every level of both revisions | SIGNOFF PASS | pass | hadar_dce and hadar_dce_eco SIGNOFF FAIL: crossings (a lockup latch after three synchronizer first stages), clocks (63.1 ps of slew at TT against 60 on the clk_cfg leaf net5440), levels and record (no partition run in the same build folder; power and timed endpoints moved); the frozen check of the ECO engine passes on the new top; {PARTS} |
-| flat-SS, flat-FF | pass | pass | flat-SS pass (setup +21.1 ps, across partitions +35.6 ps; hold +16.1 ps), flat-FF pass (hold +1.7 ps, no hold path across partitions among the 2,000 worst); eco-flat-SS and eco-flat-FF {ECOFLAT} |
+| every level of both revisions | SIGNOFF PASS | pass | hadar_dce and hadar_dce_eco SIGNOFF FAIL: crossings (a lockup latch after three synchronizer first stages), clocks (63.1 ps of slew at TT against 60 on the clk_cfg leaf net5440), levels and record (no partition run in the same build folder when the top's ran; timed endpoints moved with the latches); the frozen check of the ECO engine passes on the new top; dce_tile, dce_bank and dce_bank_eco SIGNOFF PASS in the same build folder (tile +30.0 ps / +3.9 ps, bank +22.8 / +4.8, ECO bank as released), their layouts those of release 1.0; with those runs beside it, the top's levels check passes and its power reads 220.57 mW |
+| flat-SS, flat-FF | pass | pass | flat-SS pass (setup +21.1 ps, across partitions +35.6 ps; hold +16.1 ps), flat-FF pass (hold +1.7 ps, no hold path across partitions among the 2,000 worst); eco-flat-SS and eco-flat-FF pass (setup +15.0 ps, across partitions +35.6 ps; hold +1.7 ps) |
 | engine GDS | each cell defined once | INVx1_ASAP7_75t_R 153 shapes (library 51), 187 structures, 165,722,900 bytes | each library cell as the platform draws it (make's check at the top's GDS and each hand-off); 189 structures, 164,031,262 bytes (base), 164,443,242 bytes (ECO engine) |
 
 The job's figures before and after, on the routed top:
@@ -152,7 +152,7 @@ The job's figures before and after, on the routed top:
 | placed logic area, of which hold buffers | 3,566.7 um2, 306.6 um2 | 3,506.8 um2, 125.1 um2 |
 | channels' rows used (11,913.4 um2) | 30.9% | 30.4% |
 | clk_core insertion at the flops (make clock-top) | 411.0 to 853.8 ps, mean 700.1, spread 442.7 | 412.7 to 846.6 ps, mean 703.7, spread 434.0; the latches 658.2 to 893.9 ps |
-| engine power at TT, workload activity (sign-off) | 220.6 mW (release run) | {POWER_AFTER} |
+| engine power at TT, workload activity (sign-off) | 220.6 mW (release run) | 220.57 mW (`signoff run --only power,levels` beside the partitions' runs; the top's own cells 5.53 mW, the same as release 1.0's to 0.01 mW) |
 
 The repair buffers did not fall: 1,309 are kept by timing-driven global
 placement, and the routed ECO's repair of the partitions' 150 ps input edge
@@ -230,8 +230,8 @@ shift (release 1.0: +12.2 and +27.8 ps), and +1.7 ps of hold at FF, and
 make flat-SS and flat-FF pass; but sign-off fails on that top in crossings
 and clocks, both from the lockup latches, and the shift mode misses release
 1.0's figure by 6.7 ps (Open, below). The flow at the head of this branch
-mends the crossings and aims the last setup step at 30 ps, and has not been
-run to the end. No clean run of release 1.1 has been made, so
+mends the crossings and the clock slew and aims the last setup step at 30 ps,
+and has not been run to the end. No clean run of release 1.1 has been made, so
 nothing after af29e3e is signed off. The partitions' flows, the RTL, the
 bench and the constraints are those of release 1.0.
 
@@ -252,6 +252,6 @@ Closed:
 
 Open (signoff/pending has each that is a miss, with its figure):
 - the ECO's size (signoff/pending eco_gates, so the ECO revision is not signed off against it): its synthesis adds 52 logic gates and 26 buffers to the arbiter (78 against the requirement's 60, make eco-synth), and its patch puts three gates where the plan reserved one, so it spends 50.7 and 23.8 ps of the 100 ps kept (loop table above). Three forms were tried (runs/eco_gates.rst): masking the requests adds 51 gates, but its layout patch adds 362 or 288 cells on the routed bank, over the 250 allowed, and four gate levels to the bank's grant, so the 78-gate form stays;
-- the top of release 1.1's flow (runs/top_hold.rst, third run; signoff/pending hadar_dce:crossings, :clocks, :levels, :record and the same for hadar_dce_eco): its hold buffers (1,716) meet the job's target, but sign-off fails it on three synchronizer first stages that feed a lockup latch (crossings; mended in flow/scan_restitch.tcl at 20fe498, not yet routed), on 63.1 ps of clock slew at TT against 60 at the clk_cfg leaf net5440, which a CTS repeater drives from 30 um away and which also clocks a latch (clocks; not yet mended), and on levels and record, which need the partitions' runs beside the top's and a new record once the top passes. Its shift-mode setup (+21.1 ps) misses release 1.0's +27.8 ps; the flow now aims the threshold-voltage step at 30 ps. The repair buffers (3,390 against 3,395) did not fall;
+- the top of release 1.1's flow (runs/top_hold.rst, third run; signoff/pending hadar_dce:crossings, :clocks, :record and the same for hadar_dce_eco): its hold buffers (1,716) meet the job's target, but sign-off fails it on three synchronizer first stages that feed a lockup latch (crossings; mended in flow/scan_restitch.tcl at 20fe498, not yet routed), on 63.1 ps of clock slew at TT against 60 at the clk_cfg leaf net5440, which a CTS repeater drives from 30 um away and which also clocks a latch (clocks; the routed ECO (flow/route_fix.tcl) now sizes up the driver of a clock net over 60 ps at SS, which on the third run's routed top takes net5440 to 58.0 ps at SS, not yet run through a routed round), and on levels and record: levels passes once the partitions' runs stand beside the top's (checked with `--only power,levels`), and record needs a new runs/signoff.csv once the top passes, since the latches add 1,098 timed endpoints. Its shift-mode setup (+21.1 ps) misses release 1.0's +27.8 ps; the flow now aims the threshold-voltage step at 30 ps. The repair buffers (3,390 against 3,395) did not fall;
 - the arbiter is not fair within a round: a generator whose stall bit is high between its presentations can lose at every presentation until the others have used up most of their jobs. Four generators are counted from the models of two and three, not modelled, and whether result collection can stall a generator in that pattern is not known;
 - the top's register-to-register hold buffers (370 in release 1.0, 504 in the third run) and the stream inputs' (1,146, and 1,086), which the chains' order does not touch; the inputs' minimum delay stays at zero until the chip gives a figure.

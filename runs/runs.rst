@@ -461,3 +461,13 @@ recorded run are also in signoff.csv.
      - 0 router violations; drc and lvs pass
      - 351.864 x 234.360
      - top_hold.rst
+   * - no latch after a synchronizer's first stage, clock slew step, fourth run (flow of 20fe498 with 065a904's routed ECO, from the third run's placement)
+     - hadar_dce
+     - detailed routing (12_route), 1,627 hold buffers at the hold stage; stopped there
+     - -66.3 (flow, 12_route)
+     - not read
+     - +0.5 ps (flow, 12_route)
+     - 0
+     - 0 router violations
+     - 351.864 x 234.360
+     - top_hold.rst

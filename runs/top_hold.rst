@@ -409,3 +409,13 @@ net5440's driver from BUFx6f to BUFx16f (70.8 to 58.0 ps at SS) and
 net5442's to BUFx8 (60.6 to 57.7 ps); it has not yet run inside a routed
 round.
 
+A fourth run of the flow of 20fe498 with the routed ECO's clock step
+(in a scratch folder, from the third run's detailed placement, which that
+flow leaves as it was) was stopped after its detailed routing, for lack of
+time: the chain session left 546 latches, the hold stage 1,627
+hold buffers, global routing read -35.6 ps at its first route and -1.1 ps
+after three repair rounds (third run: +0.6 ps after two), and detailed
+routing -66.3 ps at SS (third run: -42.0 ps) with no violation, hold +0.5 ps
+at FF. Whether the routed ECO and the threshold-voltage step close it is not
+known.
+

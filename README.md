@@ -246,7 +246,7 @@ Closed:
 - the functional ECO on the routed bank (eco/README.md): sign-off's frozen check counts 189 cells added and none moved against 250, 19 removed, 73 resized and 604 nets rerouted (the stage's own count is 189 added, 15 removed and 478 nets routed again, then 89 cells moved from RVT to LVT for setup); dce_bank_eco SIGNOFF PASS under `--release` (30 checks); its arbiter proved against a reference written from the specification by k-induction (make eco-proof), and its specification closed where the review found it silent (doc/design_review.rst, ER-1 to ER-4);
 - the ECO engine (the base top and tiles with the ECO bank): SIGNOFF PASS under `--release` (31 checks) in the release run; every own check of the ECO revision passes there (flat, interface, scan, clock, final-check, ir-share, four-state, eco-proof), eco-synth aside; make eco-proof also passes at 07bdf2e with bank_enable compared;
 - `make handoff`: both revisions built in the release run, 24 files and a manifest each (doc/integration.rst, Hand-off);
-- CI on a fresh clone in 469 s (31f8e40) on an idle machine, and in 559 s (0d52ed0) at nice 10 beside the release run;
+- CI on a fresh clone in 469 s (31f8e40) on an idle machine, in 559 s (0d52ed0) at nice 10 beside the release run, and in 1,769 s (23af8fc, with the routing-violation count's faults) at nice 10 beside three sign-off runs and a top flow;
 - the engine GDS defines each cell once (flow/merge_gds.py): on release 1.0's top DEF it draws exactly what the old merge drew, INVx1_ASAP7_75t_R with 51 shapes where the old merge gave 153, and flow/gds_cells.py, run where the top's GDS is built and before each hand-off manifest, fails on the old merge (make gds-cells-faults); on the third run's top (189 structures) sign-off's drc (173 of 864 windows, 91,631 stock markers not judged) and lvs pass for both engines;
 - `make tools` checks every tool that the release run calls before its first stage.
 

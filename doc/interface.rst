@@ -280,7 +280,9 @@ Commands
      - the slot copies its descriptor and becomes LOADING
    * - 2
      - START
-     - slot LOADING or READY, no start pending
+     - slot LOADING or READY, no start pending, and not LOADING with a half
+       of the other slot, loaded before it, while that slot has no start
+       pending and is not running
      - the slot's layer runs once it is READY and every earlier START has
        run
    * - 3
@@ -330,7 +332,12 @@ When requests meet
      - the engine stops issuing reads as its result buffer fills; no result
        is lost or repeated
    * - START of both slots
-     - the layers run one after the other in START order
+     - the layers run one after the other in START order. A slot that
+       shares an activation or weight half with the other slot, loaded
+       before it, is READY only once that slot's layer has run, so while
+       it is LOADING its START is answered STATE until the other slot's
+       START is accepted or its layer runs; that layer's results then come
+       first
 
 Resets
 ------

@@ -598,7 +598,10 @@ would write is free. A half is held by its slot from LOAD until the last step
 of the slot's layer has passed the tiles. When both streams of a slot are complete (the
 bank's fill_done and the loader's last word queued), the slot becomes READY.
 A READY slot with a START command runs when no layer runs, in the order of
-the START commands. Running, it sends layer_start to the tiles, the rounds
+the START commands. A LOADING slot that shares a half with the other slot,
+loaded before it, can become READY only after the other slot's layer has
+run, so its START is refused (STATE) while the other slot has no start
+pending and is not running. Running, it sends layer_start to the tiles, the rounds
 to the bank, and after the last round_done waits until the tiles hold no
 step of the layer, then frees its halves and becomes FREE.
 

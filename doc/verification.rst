@@ -110,8 +110,9 @@ ends any run that still stops making progress.
 Runs
 ----
 
-The runs are the plusargs entries of design.json. The twelfth entry is kept
-for counterexamples of the protocol models. Findings are those of the design
+The runs are the plusargs entries of design.json, twelve, as many as
+sign-off allows, so a counterexample of the protocol models goes into an
+existing run. Findings are those of the design
 review (doc/design_review.rst), and counterexamples those of the model check
 (doc/model_check.rst).
 
@@ -169,7 +170,8 @@ and the layer takes 27·S·R cycles of steps.
      - the register map, field widths, descriptors of 128, 130, 256 and 260
        words a bank in one half and both, odd extents, extents 0 and 34,
        dilation and half code 3, op 0, LOAD of a busy slot, START of a FREE
-       slot and a second START, writes to read-only and unmapped registers,
+       slot, a second START and a START of a slot that shares the halves of
+       the slot loaded first, before and after that slot's START, writes to read-only and unmapped registers,
        2 x 2 x 2 layers with misplaced tlast
      - each response code, ACT_TLAST and WGT_TLAST set and cleared by
        CLEAR, results unchanged by tlast faults
@@ -213,6 +215,18 @@ and the layer takes 27·S·R cycles of steps.
        descriptors written after each LOAD
      - results, order and timing
      - all of the above at random
+   * - ``+test=start_order``
+     - two slots whose second one shares the first one's activation half, its
+       weight half, or both with the first LOADING and no beat sent, each
+       STARTed second slot first; then two slots with no half shared,
+       STARTed second slot first
+     - each START answered as the manual's rule gives from STATUS just
+       before it (STATE while the slot waits for a half of the other slot,
+       which has no start pending and is not running; OK once that slot's
+       START is accepted or its layer runs), no beat taken into a held half,
+       every result, and the layers in START order
+     - the deadlock of two STARTs against a half held by the slot loaded
+       first, in both revisions
 
 Slabs of 129 and 257 words a bank cannot be formed, since 129 is 3·43 and
 257 is prime and no class extent exceeds 16. The limits run uses 130

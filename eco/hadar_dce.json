@@ -77,7 +77,8 @@
       "+test=cfg_reset",
       "+test=reset_sweep +seed=2",
       "+test=starve",
-      "+test=random +seed=3"
+      "+test=random +seed=3",
+      "+test=start_order"
     ]
   },
   "spec": "doc/spec.rst",

@@ -92,6 +92,7 @@ module dce_sequencer
 
   logic        load_accept;
   logic        start_accept;
+  logic [1:0]  start_blocked;
   logic        slot_loading;
   logic        slot_ready;
 
@@ -140,7 +141,8 @@ module dce_sequencer
         command_code = state[command_slot] == SLOT_FREE ? RESP_OK[2:0] : RESP_STATE[2:0];
       end
       OP_START: begin
-        command_code = (slot_loading || slot_ready) && !pending[command_slot] ? RESP_OK[2:0] : RESP_STATE[2:0];
+        command_code = (slot_loading || slot_ready) && !pending[command_slot] && !start_blocked[command_slot] ?
+                       RESP_OK[2:0] : RESP_STATE[2:0];
       end
       OP_CLEAR: begin
         command_code = RESP_OK[2:0];
@@ -255,6 +257,20 @@ module dce_sequencer
         start_older <= pending[!command_slot] ? !command_slot : command_slot;
       end
     end
+  end
+
+  // A LOADING slot that shares a half with the other slot, loaded before
+  // it, takes that half's stream only once the other slot is FREE, so it
+  // becomes READY only after the other slot's layer has run. Layers run in
+  // START order, so a START of the waiting slot is refused while the other
+  // slot has no start pending and is not running: its layer would come
+  // first and never run.
+  for (genvar s = 0; s < 2; s++) begin : g_blocked
+    logic shares_half;
+
+    assign shares_half = (act_mask[s] & act_mask[1 - s]) != 2'b00 || wgt_halves[s] == wgt_halves[1 - s];
+    assign start_blocked[s] = state[s] == SLOT_LOADING && state[1 - s] != SLOT_FREE && load_older == 1'(1 - s) &&
+                              state[1 - s] != SLOT_RUNNING && !pending[1 - s] && shares_half;
   end
 
   assign slot_states = {state[1], state[0]};

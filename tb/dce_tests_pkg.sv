@@ -30,6 +30,7 @@ package dce_tests_pkg;
         "reset_sweep": test_reset_sweep();
         "starve": test_starve();
         "random": test_random();
+        "start_order": test_start_order();
         default: abort($sformatf("unknown test %s", test_name));
       endcase
     endtask
@@ -356,10 +357,13 @@ package dce_tests_pkg;
       try_load(0, 16, 8, 8, 0, HALF_LOW, CODE_OK);
       try_load(1, 16, 16, 8, 1, HALF_BOTH, CODE_OK);
       try_load(0, 4, 4, 4, 0, HALF_HIGH, CODE_STATE);
+      // slot 1 shares the halves of slot 0, loaded first, so its START waits for slot 0's
+      expect_command(1, OP_START, CODE_STATE);
+      expect_command(0, OP_START, CODE_OK);
       expect_command(1, OP_START, CODE_OK);
       expect_command(1, OP_START, CODE_STATE);
       expect_command(0, OP_CLEAR, CODE_OK);
-      expect_status({26'd0, 2'b10, 2'(STATE_LOADING), 2'(STATE_LOADING)});
+      expect_status({26'd0, 2'b11, 2'(STATE_LOADING), 2'(STATE_LOADING)});
       core_reset_and_wait(50.0);
       expect_status(32'h0);
       try_load(0, 4, 10, 26, 2, HALF_BOTH, CODE_OK);
@@ -893,6 +897,130 @@ package dce_tests_pkg;
                layers[1].last_act, layers[0].first_result, layers[0].done_cycle);
       if (layers[1].first_act > layers[0].done_cycle) begin
         abort("the second slab did not stream while the first layer ran");
+      end
+      check_idle();
+    endtask
+
+    // The START answer that the interface manual gives: a slot LOADING or READY with no start pending, unless it is
+    // LOADING and shares an activation or a weight half with the other slot, loaded before it, while that slot has
+    // no start pending and is not running.
+    function int start_rule(int slot, dce_layer layer, dce_layer other, int other_state, bit other_pending,
+                            int state, bit pending);
+      if (pending || !(state == STATE_LOADING || state == STATE_READY)) begin
+        return CODE_STATE;
+      end
+      if (state == STATE_LOADING && other != null && other.load_request < layer.load_request &&
+          other_state != STATE_FREE && other_state != STATE_RUNNING && !other_pending &&
+          (halves_overlap(layer.act_half, other.act_half) || layer.wgt_half == other.wgt_half)) begin
+        return CODE_STATE;
+      end
+      return CODE_OK;
+    endfunction
+
+    // a START answered as the rule gives from STATUS just before it, with no layer changing state in between
+    task start_by_rule(input int slot, input dce_layer layer, input dce_layer other, input int expect_code);
+      logic [31:0] status;
+      logic [31:0] code;
+      int rule;
+      bit acked;
+
+      reg_read(ADDR_STATUS, status);
+      rule = start_rule(slot, layer, other, status[2 * (1 - slot) +: 2], status[4 + (1 - slot)], status[2 * slot +: 2],
+                        status[4 + slot]);
+      if (rule != expect_code) begin
+        abort($sformatf("START of %s: the rule gives %s at %s, the test expects %s", layer.describe(), code_name(rule),
+                        status_text(status), code_name(expect_code)));
+      end
+      start_slot(slot, layer, expect_code, code, acked);
+      if (!acked) begin
+        abort($sformatf("START of %s cut off", layer.describe()));
+      end
+    endtask
+
+    // START order against the halves that the slot loaded first holds: a START that could never run is refused, and
+    // every START answered OK runs, in START order, with every result checked
+    task test_start_order();
+      dce_layer first;
+      dce_layer second;
+
+      // the second slot's slab waits for the low half, which the first slot holds while READY
+      first = make_layer(4, 4, 4, 1, 2, HALF_BOTH, 0, 2, QUANT_EXACT);
+      second = make_layer(4, 4, 2, 0, 2, HALF_LOW, 1, 3, QUANT_ROUNDING);
+      write_descriptor(0, first);
+      load(0, first);
+      wait_until_taken(first, first.act_beats(), first.wgt_beats());
+      wait_slot_state(0, STATE_READY, 2000);
+      expect_status(32'h003);
+      write_descriptor(1, second);
+      load(1, second);
+      wait_until_taken(second, 0, second.wgt_beats());
+      wait_core_cycles(200);
+      if (second.act_taken != 0) begin
+        abort($sformatf("%s took %0d slab beats into the half that slot 0 holds", second.describe(), second.act_taken));
+      end
+      expect_status(32'h007);
+      start_by_rule(1, second, first, CODE_STATE);
+      expect_status(32'h007);
+      start_by_rule(0, first, second, CODE_OK);
+      start(1, second);
+      wait_results();
+      check_idle();
+
+      // the second slot's weights wait for weight half 1, which the first slot holds while READY; the second START
+      // follows once the first layer runs
+      first = make_layer(4, 4, 4, 1, 2, HALF_LOW, 1, 128, QUANT_SPREAD);
+      second = make_layer(4, 4, 2, 0, 4, HALF_HIGH, 1, 2, QUANT_EXACT);
+      write_descriptor(0, first);
+      load(0, first);
+      wait_until_taken(first, first.act_beats(), first.wgt_beats());
+      wait_slot_state(0, STATE_READY, 2000);
+      write_descriptor(1, second);
+      load(1, second);
+      wait_until_taken(second, second.act_beats(), 0);
+      wait_core_cycles(200);
+      if (second.wgt_taken != 0) begin
+        abort($sformatf("%s took %0d weight beats into the half that slot 0 holds", second.describe(), second.wgt_taken));
+      end
+      expect_status(32'h007);
+      start_by_rule(1, second, first, CODE_STATE);
+      start_by_rule(0, first, second, CODE_OK);
+      wait_slot_state(0, STATE_RUNNING, 2000);
+      start_by_rule(1, second, first, CODE_OK);
+      wait_results();
+      check_idle();
+
+      // both slots LOADING with no beat sent: the slot loaded second waits for both halves of the first
+      first = make_layer(4, 4, 4, 2, 2, HALF_BOTH, 0, 3, QUANT_ROUNDING);
+      second = make_layer(2, 4, 4, 1, 2, HALF_HIGH, 1, 128, QUANT_EXTREME);
+      write_descriptor(0, first);
+      load(0, first, 1'b0);
+      write_descriptor(1, second);
+      load(1, second, 1'b0);
+      expect_status(32'h005);
+      start_by_rule(1, second, first, CODE_STATE);
+      start_by_rule(0, first, second, CODE_OK);
+      start_by_rule(1, second, first, CODE_OK);
+      expect_status(32'h035);
+      queue_streams(first);
+      queue_streams(second);
+      wait_results();
+      check_idle();
+
+      // no half shared: the slot loaded second is STARTed first and its layer runs first
+      first = make_layer(4, 4, 4, 0, 2, HALF_LOW, 0, 2, QUANT_EXACT);
+      second = make_layer(4, 2, 4, 1, 2, HALF_HIGH, 1, 3, QUANT_ROUNDING);
+      write_descriptor(0, first);
+      load(0, first, 1'b0);
+      write_descriptor(1, second);
+      load(1, second, 1'b0);
+      start_by_rule(1, second, first, CODE_OK);
+      start_by_rule(0, first, second, CODE_OK);
+      queue_streams(first);
+      queue_streams(second);
+      wait_results();
+      if (second.done_cycle >= first.first_result) begin
+        abort($sformatf("%s, STARTed first, ended at cycle %0d, after %s began its results at cycle %0d",
+                        second.describe(), second.done_cycle, first.describe(), first.first_result));
       end
       check_idle();
     endtask

@@ -73,10 +73,6 @@ tile_GDS_CHECK :=
 bank_GDS_CHECK :=
 top_GDS_CHECK = $(PYTHON_EXE) flow/gds_cells.py $@ --library $(FLOW_CELL_GDS) || { rm -f $@; exit 1; }
 
-# The top's tree stage then stitches its chains again by clock leaf, in a session of its own on the saved tree
-# (flow/top_cts.tcl): in the tree's own session, repair_design left the new hops' slew unrepaired. The tree alone
-# must not stand as the stage's result, so a failure removes it.
-top_CTS_AFTER = $(call flow_run,top,9_cts_chains,top_cts) || { rm -f $(FLOW_BUILD)/top/9_cts.odb; exit 1; }
 
 # The top places the partitions from their views, and the bank's outline follows the tile's.
 tile_NEEDS :=
@@ -135,7 +131,6 @@ $(FLOW_BUILD)/$(1)/6_stitch.odb.sig: $$($(1)_STITCH_NEEDS)
 
 $(FLOW_BUILD)/$(1)/9_cts.odb: $(FLOW_BUILD)/$(1)/9_cts.odb.sig
 	$$(call flow_run,$(1),9_cts,clock_tree)
-	$$($(1)_CTS_AFTER)
 $(FLOW_BUILD)/$(1)/9_cts.odb.sig: $(FLOW_BUILD)/$(1)/8_place.odb flow/clock_tree.tcl flow/top_clock.tcl flow/port_balance.tcl $(FLOW_COMMON) \
     constraints/$$($(1)_DESIGN)_flow.sdc
 
@@ -374,7 +369,6 @@ final-check-faults-top: $(FLOW_BUILD)/top/final.def flow/final_check.py
 	@$(call final_fails,m7,top,in the reserved tracks)
 
 .PHONY: final-check-faults final-check-faults-top
-$(FLOW_BUILD)/top/9_cts.odb.sig: flow/top_cts.tcl flow/scan_restitch.tcl
 $(FLOW_BUILD)/top/10_hold.odb.sig: $(FLOW_VIEWS)/dce_tile_fast.lib $(FLOW_VIEWS)/dce_bank_fast.lib flow/hold_patch.tcl
 $(FLOW_BUILD)/top/13_eco.odb.sig: $(FLOW_VIEWS)/dce_tile_fast.lib $(FLOW_VIEWS)/dce_bank_fast.lib flow/hold_patch.tcl
 
@@ -382,32 +376,29 @@ $(FLOW_BUILD)/top/13_eco.odb.sig: $(FLOW_VIEWS)/dce_tile_fast.lib $(FLOW_VIEWS)/
 # The top's stages read the partitions' timing views, which the floorplan's database does not record, so each stage
 # runs again when a view's content changes.
 TOP_VIEW_LIBS := $(foreach p,dce_tile dce_bank,$(foreach c,slow typical fast,$(FLOW_VIEWS)/$(p)_$(c).lib))
-$(foreach stage,5_global_place 6_stitch 7_repair 8_place 9_cts 10_hold 11_grt 12_route 13_eco 14_fix_first 14_fix final,\
+$(foreach stage,5_global_place 6_stitch 7_repair 8_place 9_cts 10_hold 11_grt 12_route 13_eco 14_fix_second 14_fix final,\
   $(eval $(FLOW_BUILD)/top/$(stage).odb.sig: $(TOP_VIEW_LIBS)))
 
-# One round. Release 1.0 ran two, since in its fourth pass the first round's own reroute left one net of the result
-# unit's reset 1,721 ps slow at SS (a detour of 88 fF), which only a second round's repair saw; the reset copies'
-# gates now stand beside them (flow/top_places.tcl). On the top of release 1.1's flow the first round ended at
-# -15.3 ps at SS, the threshold-voltage step after it reads +20.8 ps, and a second round ended with an M2 spacing
-# violation at tile 3's edge, which the router left after 64 iterations and again when that net was routed anew.
-$(FLOW_BUILD)/top/14_fix_first.odb: $(FLOW_BUILD)/top/14_fix_first.odb.sig
+# Two rounds: in the fourth pass the first round's own reroute left one net of the result unit's reset 1,721 ps slow
+# at SS (a detour of 88 fF), which only a second round's repair sees.
+$(FLOW_BUILD)/top/14_fix_second.odb: $(FLOW_BUILD)/top/14_fix_second.odb.sig
 	FIX_FROM=13_eco FIX_TO=14_fix_first $(call flow_run,top,14_fix_first,route_fix)
-$(FLOW_BUILD)/top/14_fix_first.odb.sig: $(FLOW_BUILD)/top/13_eco.odb flow/route_fix.tcl flow/hold_patch.tcl \
+	FIX_FROM=14_fix_first FIX_TO=14_fix_second $(call flow_run,top,14_fix_second,route_fix)
+$(FLOW_BUILD)/top/14_fix_second.odb.sig: $(FLOW_BUILD)/top/13_eco.odb flow/route_fix.tcl flow/hold_patch.tcl \
     flow/route_violations.tcl eco/cut_ends.py $(FLOW_COMMON) \
     constraints/hadar_dce_flow.sdc $(FLOW_VIEWS)/dce_tile_fast.lib $(FLOW_VIEWS)/dce_bank_fast.lib
 
 # Then setup by threshold voltage alone on the routed result, which moves no cell and changes no wire: the second
 # round of run 16 ended at -2.2 ps at SS on the descriptor gates' enables, which its own reroute had moved. The swaps
-# aim 30 ps past zero, for release 1.0's +12.2 ps in the functional mode and +27.8 ps in the shift mode at sign-off:
-# there, aiming at 10 ps, three swaps took -2.2 ps to +12.2 ps, past the margin by chance; on the third run of release
-# 1.1's flow, aiming at 20 ps, sign-off read +18.8 ps in the functional mode but +21.1 ps in the shift mode, on the
-# register port's shadow registers into command_voxels (a bounded crossing that the swaps had left at +22.4 ps).
+# aim 30 ps past zero: aiming at 10 ps, release 1.0's three swaps took -2.2 ps to +12.2 ps at sign-off, past the
+# margin by chance, and a top built at commit 106ba4a, aiming at 20 ps, read +21.1 ps at sign-off in the shift mode
+# on the register port's shadow registers into command_voxels (a bounded crossing that the swaps had left at +22.4).
 $(FLOW_BUILD)/top/14_fix.odb: $(FLOW_BUILD)/top/14_fix.odb.sig
-	ECO_ROUTED=$(FLOW_BUILD)/top/14_fix_first.odb ECO_OUT=$(FLOW_BUILD)/top/14_fix.odb ECO_MARGIN=30 \
+	ECO_ROUTED=$(FLOW_BUILD)/top/14_fix_second.odb ECO_OUT=$(FLOW_BUILD)/top/14_fix.odb ECO_MARGIN=30 \
 	  $(call flow_env,top) $(OPENROAD) -no_init -no_splash -exit -threads $(FLOW_THREADS) \
 	  -log $(FLOW_BUILD)/top/14_fix_vt.log flow/eco_timing.tcl > /dev/null || { tail -3 $(FLOW_BUILD)/top/14_fix_vt.log; exit 1; }
 	@grep "^eco timing: .* cells swapped" $(FLOW_BUILD)/top/14_fix_vt.log
-$(FLOW_BUILD)/top/14_fix.odb.sig: $(FLOW_BUILD)/top/14_fix_first.odb flow/eco_timing.tcl $(FLOW_COMMON) \
+$(FLOW_BUILD)/top/14_fix.odb.sig: $(FLOW_BUILD)/top/14_fix_second.odb flow/eco_timing.tcl $(FLOW_COMMON) \
     constraints/hadar_dce_func.sdc
 $(FLOW_BUILD)/top/final.odb.sig: $(FLOW_BUILD)/top/14_fix.odb
 top-fix: $(FLOW_BUILD)/top/14_fix.odb

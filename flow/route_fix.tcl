@@ -38,10 +38,9 @@ proc report_state {label} {
 report_state before
 
 # Clock slew. Sign-off bounds the slew at every clock pin to 60 ps at TT. The top's leaves are bound by their wires,
-# whose slew at TT is about nine tenths of that at SS here (net5440 of clk_cfg: 70.8 ps at SS, 63.1 ps at TT on the
-# third run of release 1.1's flow, a CTS repeater 30 um from its 16 loads and a lockup latch). So a clock net whose
-# pins read over 60 ps at SS has its driving buffer sized up, a step at a time, until they read under it or the
-# driver is the largest; the ECO's placement and routing below then take the resized cell like any other.
+# whose slew at TT is about nine tenths of that at SS here, so a clock net whose pins read over 60 ps at SS has its
+# driving buffer sized up, a step at a time, until they read under it or the driver is the largest; the ECO's
+# placement and routing below then take the resized cell like any other.
 set clock_slew_bound 60.0
 set buffer_steps {BUFx2 BUFx3 BUFx4 BUFx4f BUFx5 BUFx6f BUFx8 BUFx10 BUFx12 BUFx12f BUFx16f BUFx24}
 proc clock_net_slew {net} {
@@ -125,10 +124,7 @@ proc pin_slack {pin side} {
   return [expr {$slack eq "" || $slack eq "INF" ? 1e9 : $slack}]
 }
 # A leaf's registers and every pin it drives, the tree's dummy loads (cells whose output is left open) among them;
-# empty if it drives anything else. A scan lockup latch counts as a register: it stands on the leaf of the flop that
-# launches into it, so that flop and the latch move together, and its output's room and its input's hold are judged
-# as a register's. Left out, the chains by clock leaf put a latch on each of tile 1's four field leaves, and their
-# registers, which took this skew in release 1.0, kept a miss of 59.7 ps at SS after the first round.
+# empty if it drives anything else.
 proc leaf_loads {net} {
   set registers {}
   set pins {}
@@ -139,7 +135,7 @@ proc leaf_loads {net} {
     set inst [$iterm getInst]
     set master [[$inst getMaster] getName]
     set pin [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
-    if {[[$iterm getMTerm] getName] eq "CLK" && ([string match SDF* $master] || [string match DLL* $master])} {
+    if {[[$iterm getMTerm] getName] eq "CLK" && [string match SDF* $master]} {
       lappend registers $inst
     } elseif {[regexp {^(INV|BUF|CKINV)} $master] && [[$inst findITerm Y] getNet] eq "NULL"} {
     } else {
@@ -314,10 +310,8 @@ puts "route fix: [dict size $touched] cells new, resized or moved; $rerouted net
   ends)"
 
 # The new nets are routed among the held wires, whose tracks stay taken, so a channel mouth can be one track short
-# where the round's buffers stand: on the top built with its chains by clock leaf, the first round's 1,824 nets left
-# 17 gcell edges one track over (GRT-0116), all in the south channel. Global routing goes on with them and leaves
-# them to the detailed router, which cleared them there in its first iterations; the stage fails unless the router
-# ends with no violation.
+# where the round's buffers stand (GRT-0116). Global routing goes on with them and leaves them to the detailed router,
+# and the stage fails unless the router ends with no violation.
 file mkdir $build/reports
 global_route -allow_congestion -congestion_report_file $build/reports/${fix_to}_congestion.rpt -verbose
 

@@ -1,3 +1,5 @@
+# Not part of the flow: the top's chains by clock leaf after the tree, with flow/scan_restitch.tcl. They run at
+# commit 9b435bc (make top-gds there), where the tree stage calls them.
 source flow/setup.tcl
 source flow/plan.tcl
 load_built_stage $build/9_cts.odb

@@ -178,39 +178,10 @@ if {$fields != 4 * 44} {
 }
 puts "top places: $fields tile field registers beside their pins"
 
-# a point inside a partition moves just past the partition's nearest edge, for a cell of the given size
-set partition_boxes {}
-foreach inst [[block] getInsts] {
-  if {[[$inst getMaster] getName] in $partitions} {
-    set box [$inst getBBox]
-    lappend partition_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-  }
-}
-proc outside_partitions {x y width height} {
-  global partition_boxes
-  foreach box $partition_boxes {
-    lassign $box x0 y0 x1 y1
-    if {$x > $x0 && $x < $x1 && $y > $y0 && $y < $y1} {
-      set step [dbu 1.0]
-      set choices [list [list [expr {$x - $x0}] [expr {$x0 - $step - $width}] $y] \
-        [list [expr {$x1 - $x}] [expr {$x1 + $step}] $y] [list [expr {$y - $y0}] $x [expr {$y0 - $step - $height}]] \
-        [list [expr {$y1 - $y}] $x [expr {$y1 + $step}]]]
-      return [lrange [lindex [lsort -integer -index 0 $choices] 0] 1 2]
-    }
-  }
-  return [list $x $y]
-}
-
 # the units' reset copies at the middle of their loads
 # Each unit of the top has a copy of the core reset of its own; placed at the centre of the registers and gates that
 # it reaches, its tree stays inside the unit. In the first pass at this RTL one copy reached the sequencer's
 # descriptor gates through 861 ps of buffered wire, and their enables missed setup by 110.9 ps.
-# The inverters and buffers between a copy and its loads go beside it, so that each of them drives its own loads
-# from the copy. Left where global placement put them, the result unit's copy (centre inside the bank, legalized
-# into the south channel) reached its shared inverter in the west channel and came back from it to the east one: on
-# the top with its chains by clock leaf, its path to u_result.g_fifo[1].u_head_gate crossed the south channel three
-# times through 17 buffers, 690 ps, and missed setup by 12.4 ps at SS after two rounds of the routed ECO. A centre
-# inside a partition moves just past that partition's nearest edge, rather than to wherever legalization takes it.
 foreach register {core_rst_seq_n core_rst_act_n core_rst_wgt_n core_rst_res_n} {
   set copy [[block] findInst "$register\$_DFF_P_"]
   if {$copy eq "NULL"} {
@@ -234,21 +205,11 @@ foreach register {core_rst_seq_n core_rst_act_n core_rst_wgt_n core_rst_res_n} {
   if {$count < 2} {
     error "top places: $register reaches $count loads"
   }
-  set cells [concat [list $copy] $between]
-  set width 0
-  foreach cell $cells {
-    incr width [[$cell getMaster] getWidth]
-  }
-  lassign [outside_partitions [expr {round($sum_x / $count)}] [expr {round($sum_y / $count)}] $width \
-    [[$copy getMaster] getHeight]] x y
-  set x0 $x
-  foreach cell $cells {
-    $cell setLocation $x $y
-    $cell setPlacementStatus PLACED
-    set x [expr {$x + [[$cell getMaster] getWidth]}]
-  }
-  puts [format "top places: %s at the centre of its %d loads (%.2f, %.2f), with %d inverters and buffers beside it" \
-    $register $count [microns $x0] [microns $y] [llength $between]]
+  set x [expr {round($sum_x / $count)}]
+  set y [expr {round($sum_y / $count)}]
+  $copy setLocation $x $y
+  $copy setPlacementStatus PLACED
+  puts [format "top places: %s at the centre of its %d loads (%.2f, %.2f)" $register $count [microns $x] [microns $y]]
 }
 
 # clock gates at the middle of their registers
@@ -256,6 +217,13 @@ foreach register {core_rst_seq_n core_rst_act_n core_rst_wgt_n core_rst_res_n} {
 # bank, and the gated tree then ran round the bank: those registers were clocked 344 ps behind the gate, and setup at
 # u_tile3/layer_wgt_half read -766.7 ps after global routing. Each gate goes to its registers' centre, or just past
 # the nearest edge of a partition that covers that point.
+set partition_boxes {}
+foreach inst [[block] getInsts] {
+  if {[[$inst getMaster] getName] in $partitions} {
+    set box [$inst getBBox]
+    lappend partition_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
 set gates 0
 foreach inst [[block] getInsts] {
   if {![string match ICG* [[$inst getMaster] getName]]} {
@@ -279,8 +247,18 @@ foreach inst [[block] getInsts] {
   if {!$count} {
     continue
   }
-  lassign [outside_partitions [expr {round($sum_x / $count)}] [expr {round($sum_y / $count)}] \
-    [[$inst getMaster] getWidth] [[$inst getMaster] getHeight]] x y
+  set x [expr {round($sum_x / $count)}]
+  set y [expr {round($sum_y / $count)}]
+  foreach box $partition_boxes {
+    lassign $box x0 y0 x1 y1
+    if {$x > $x0 && $x < $x1 && $y > $y0 && $y < $y1} {
+      set step [dbu 1.0]
+      set choices [list [list [expr {$x - $x0}] [expr {$x0 - $step - [[$inst getMaster] getWidth]}] $y] \
+        [list [expr {$x1 - $x}] [expr {$x1 + $step}] $y] [list [expr {$y - $y0}] $x [expr {$y0 - $step - [[$inst getMaster] getHeight]}]] \
+        [list [expr {$y1 - $y}] $x [expr {$y1 + $step}]]]
+      lassign [lrange [lindex [lsort -integer -index 0 $choices] 0] 1 2] x y
+    }
+  }
   $inst setLocation $x $y
   $inst setPlacementStatus PLACED
   incr gates

@@ -46,11 +46,6 @@ ports = ["scan_out*"]
 stage = "layout"
 reason = "the top's own chains are stitched by location after global placement, so their scan_out bits are tied low in the RTL"
 
-[[allow]]
-what = "latch"
-names = ["scan_lockup_*"]
-reason = "lockup latches on the top's scan hops between clock leaves, transparent while the launching register's clock is low, so that the next register takes the shifted bit half a period later; they feed scan inputs only"
-
 # Clock-domain crossings between clk_cfg and clk_core (doc/spec.rst, "Register port and crossing" and "Clocks,
 # resets and modes").
 [[crossing]]

@@ -216,6 +216,20 @@ second review of the plan that read it without running anything.
      - The top bench's 15 runs and mutants on the changed RTL (pass), and
        the rebuilt top's setup at global routing and sign-off
        (runs/closure.rst).
+   * - CL-4
+     - Two STARTs answered OK could hang the engine in both revisions. A
+       slot loaded second that shares an activation or weight half with
+       the slot loaded first waits for that half until the first slot's
+       layer has run, and layers run in START order; with the second slot
+       STARTed first, each layer waited for the other (STATUS 0x037, no
+       result until rst_core_n).
+     - serious
+     - START of such a slot, while LOADING, is answered STATE until the
+       other slot's START is accepted or its layer runs (RTL change after
+       freeze, dce_sequencer). Layers still run in START order.
+     - Bench run test=start_order (the activation half, the weight half,
+       both with the first slot LOADING, and no half shared) and
+       test=limits, which fail on the RTL before the change and pass after.
 
 ECO review
 ----------

@@ -811,14 +811,16 @@ RTL freeze
 
 The RTL was frozen at commit 2fa3ae3, from which every level was routed to
 GDS and judged by sign-off (runs/full_pass.rst, runs/second_pass.rst,
-runs/third_pass.rst). Three changes followed (doc/design_review.rst, CL-1
-to CL-3): the core reset's registered copies, for a flat timing miss at SS on
+runs/third_pass.rst). Four changes followed (doc/design_review.rst, CL-1
+to CL-4): the core reset's registered copies, for a flat timing miss at SS on
 that routed engine; the removal of the register bits that synthesis folds to
-constants, for the top's rtl check; and, from the first rebuild of the top
-with the derated views, a register between the sequencer's slot select and
-the bank's round inputs, each tile's own copy of layer_start and its fields,
-and a reset copy for each unit of the top, for setup misses of 110.9 to
-345.9 ps in that rebuild. The tile and the bank are unchanged by all three. A later change to rtl/ names
+constants, for the top's rtl check; from the first rebuild of the top with
+the derated views, a register between the sequencer's slot select and the
+bank's round inputs, each tile's own copy of layer_start and its fields, and
+a reset copy for each unit of the top, for setup misses of 110.9 to 345.9 ps
+in that rebuild; and a START refused while it could never run, for a
+deadlock of two STARTs against a half that the slot loaded first holds. The
+tile and the bank are unchanged by all four. A later change to rtl/ names
 the report line, review finding or failing test that calls for it in its
 commit message and in doc/design_review.rst.
 

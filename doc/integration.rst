@@ -215,16 +215,17 @@ output.
      - acts
      - bound in the SDC
    * - rst_core_n
-     - 50 ns
+     - five clk_cfg periods (50 ns at 100 MHz)
      - from the fourth clk_core edge after the pin falls to the fourth after
        it rises
      - budget plus 600 ps plus the mean clk_core arrival, no hold
    * - rst_cfg_n
-     - 50 ns
+     - five clk_cfg periods (50 ns at 100 MHz)
      - from the third clk_cfg edge after the pin falls to the third after it
        rises
      - 4.0 ns plus 600 ps plus the mean clk_cfg arrival, no hold
 
+Both clocks must run at their rated periods while either reset pin is low.
 The minimum lengths hold whichever reset is applied alone, and with both
 applied together the whole engine resets. No order between them is
 required. rst_core_n alone keeps the descriptor registers, and rst_cfg_n

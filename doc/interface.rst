@@ -80,6 +80,9 @@ The streams follow AXI4-Stream: a beat moves on a rising clk_core edge at
 which tvalid and tready are both high, and a master holds tdata and tlast
 stable while tvalid is high and tready low.
 
+Every figure in this manual holds with each clock at its rated frequency or
+up to 5% below it, at any phase and with any drift to the other.
+
 Activation stream
 -----------------
 
@@ -91,8 +94,11 @@ last beat without it, sets the sticky error flag ACT_TLAST in STATUS and
 changes nothing else.
 
 act_tready is high only while a slot is LOADING, its slab is incomplete and
-the activation half that it would write is free. Between two slabs
-act_tready can stay low for a few cycles.
+the activation half that it would write is free. Between two slabs, with the
+next slot LOADING and its half free, act_tready stays low for 12 cycles
+after the last beat. Nine beats into a slab it falls once more, for 13
+cycles, while the fill writer sets up the slab's layout; while no layer reads
+the banks it then stays high to the slab's last beat.
 
 Weight stream
 -------------
@@ -180,9 +186,13 @@ requester holds these fields stable until the edge at which it samples
 cfg_ack high. cfg_ack is high for exactly one cycle, and cfg_rdata is valid
 in that cycle: the register's value for a read, and the response code for a
 write. cfg_req sampled high in the cycle after the acknowledge starts a new
-transfer. Reads and register writes are acknowledged within 3 cycles. A
-command is acknowledged only after the core has acted on it, within 12
-cycles while both clocks run.
+transfer. The requester samples cfg_ack high at most 3 edges after the edge
+that starts the transfer, and at most 12 for a command while both clocks
+run. A command is acknowledged only after the core has acted on it, and a
+read that starts after a command's acknowledge shows its effect or a later
+state. Either clock may stop outside a reset, and a command is then answered
+once both run. A STATUS or DONE read shows the core's state of at most two
+clk_cfg edges before the edge that starts it.
 
 .. list-table:: Write response codes
    :header-rows: 1
@@ -195,7 +205,8 @@ cycles while both clocks run.
      - the write or command has taken effect
    * - 1
      - CORE_RESET
-     - the core is in reset, and the command had no effect
+     - the core is in reset, and the command had no effect or the reset
+       undid it
    * - 2
      - ILLEGAL
      - the slot's descriptor or the command code is illegal, no effect
@@ -233,8 +244,10 @@ listed read 0 and are ignored on a write. The descriptor registers reset to
    * - 0x02
      - STATUS
      - R
-     - 1:0 slot 0 state; 3:2 slot 1 state; 4 slot 0 start pending; 5 slot 1
-       start pending; 8 core in reset; 9 ACT_TLAST; 10 WGT_TLAST
+     - 1:0 slot 0 state; 3:2 slot 1 state; 4 slot 0 start pending (from an
+       accepted START until the layer starts); 5 slot 1 start pending (from
+       an accepted START until the layer starts); 8 core in reset; 9
+       ACT_TLAST; 10 WGT_TLAST
    * - 0x03
      - DONE
      - R
@@ -293,10 +306,11 @@ Commands
 A descriptor is legal when X, Y and Z are even and from 2 to 32, the
 dilation code and the half code are not 3, and (X/2)(Y/2)(Z/2) is at most
 128 for one half or 256 for both. An illegal LOAD is answered ILLEGAL and
-sends nothing to the core. Op 0 is answered ILLEGAL.
+sends nothing to the core. Op 0 is answered ILLEGAL. While the port sees the
+core in reset, every command, legal or not, is answered CORE_RESET.
 
 A LOADING slot takes its slab and its weights, each from the stream's next
-beat once the halves it needs are free. It becomes READY when both are
+beat once the half that the stream writes is free. It becomes READY when both are
 complete, RUNNING when its layer starts, and FREE once the layer's last
 step has passed the tiles, which can be before its last result beat.
 
@@ -331,6 +345,15 @@ When requests meet
    * - res_tready low with reads in flight
      - the engine stops issuing reads as its result buffer fills; no result
        is lost or repeated
+   * - a CLEAR and a beat whose tlast is wrong, close together
+     - the order is free, and the flag is left set or clear
+   * - a LOAD as its slot becomes FREE
+     - answered STATE or OK
+   * - a START as its slot becomes READY
+     - OK either way
+   * - a STATUS or DONE read as the value it reports changes
+     - the old or the new value, and every later read agrees with the order
+       seen
    * - START of both slots
      - the layers run one after the other in START order. A slot that
        shares an activation or weight half with the other slot, loaded
@@ -347,7 +370,8 @@ rst_cfg_n acts from the third clk_cfg edge after the pin falls until the
 third edge after it rises. rst_core_n acts from the fourth clk_core edge after
 the pin falls until the fourth edge after it rises, since the core's logic
 and each partition take it from a registered copy of the synchronizer's
-output.
+output. Both clocks must run at their rated periods while either reset pin
+is low.
 
 .. list-table::
    :header-rows: 1
@@ -356,22 +380,24 @@ output.
      - minimum length
      - effect
    * - rst_core_n alone
-     - 50 ns
+     - five clk_cfg periods (50 ns at 100 MHz)
      - both slots become FREE with no start pending, the streams stop
        (act_tready, wgt_tready and res_tvalid low, beats in flight are
        dropped), DONE and the tlast flags clear. A command is answered
        CORE_RESET from the third clk_cfg edge after rst_core_n falls until
        the port sees the core out of reset, at most three clk_cfg edges
-       after the core leaves it. A command in flight is answered
-       CORE_RESET. The descriptor registers keep their values.
+       after the core leaves it. A command whose answer has not reached the
+       port when the port sees the core reset is answered CORE_RESET, and
+       the reset undoes whatever it did. The descriptor registers keep their
+       values.
    * - rst_cfg_n alone
-     - 50 ns
+     - five clk_cfg periods
      - the register port and the descriptor registers reset, and a transfer
        in flight ends without an acknowledge. A command whose transfer is
        cut off may or may not have taken effect, and STATUS tells which.
        The core, its slots and the streams carry on.
    * - both together
-     - 50 ns each
+     - five clk_cfg periods each
      - the whole engine resets.
 
 No port accepts a transfer while the logic behind it is in reset. A request
@@ -385,10 +411,10 @@ Layer timing
 ------------
 
 Let S = max(N, 8) be the steps of a sweep and R the rounds of the layer. A
-layer takes 27*S*R cycles of steps. With the result sink never stalling,
+layer takes 27*S*R cycles of steps. With res_tready high in every cycle,
 the layer's last result beat leaves within 27*S*R + 80 cycles of the latest
-of its slab's last activation beat, its last weight beat, its START taking
-effect and the previous layer's last result beat. The
+of its slab's last activation beat, its last weight beat, the acknowledge of
+its START and the previous layer's last result beat. The
 sustained workload (16 x 16 x 8 voxels, dilation 2, 4 output channels, one
 layer with both halves) must reach 115 MACs a cycle, counted from the first
 activation beat to the last result beat.

@@ -595,7 +595,8 @@ and becomes LOADING. The fill writer and the weight loader always serve the
 oldest LOADING slot whose streams are incomplete, with that slot's
 descriptor, and act_tready and wgt_tready stay low until the half that they
 would write is free. A half is held by its slot from LOAD until the last step
-of the slot's layer has passed the tiles. When both streams of a slot are complete (the
+of the slot's layer has passed the tiles, and of two slots that need one
+half, the one loaded first holds it. When both streams of a slot are complete (the
 bank's fill_done and the loader's last word queued), the slot becomes READY.
 A READY slot with a START command runs when no layer runs, in the order of
 the START commands. A LOADING slot that shares a half with the other slot,
@@ -695,6 +696,10 @@ A reset of one domain alone creates and loses no command:
 
 Minimum reset lengths
 ~~~~~~~~~~~~~~~~~~~~~
+
+Both clocks must run at their rated periods while either reset pin is low:
+the lengths below count edges of both, and a domain whose clock stops sees
+neither its own reset nor the other's.
 
 rst_core_n must stay low for at least five clk_cfg periods (50 ns). The
 registered copies delay both edges of the core reset by the same clk_core

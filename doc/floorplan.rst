@@ -192,24 +192,15 @@ west side likewise. The order is cut into chains of equal length.
 A chain whose last flop would be a synchronizer's first stage takes that flop
 one place in.
 
-The top's chains are stitched again once its clock tree is built
-(flow/scan_restitch.tcl, in the tree stage). The flops of a domain are
-grouped by the clock net at their clock pins, the groups follow the ring in
-the mean order of their members, and the order is cut again into chains of
-equal length. A hop from one clock leaf to another goes through a lockup
-latch (DLLx1), clocked by the launching flop's leaf and transparent while that
-clock is low, so the next flop takes the bit half a period after it was
-launched. A hop from a synchronizer's first stage takes no latch, since that
-stage may feed no register but its own second stage and scan inputs. In the
-stitch by location alone, hops between leaves behind different taps of the
-trunk needed three or four hold buffers each against the derates on the
-unshared part of the tree.
+The top's chains stay as stitched by location: a hop between registers on
+different clock leaves behind different taps of the trunk takes three or
+four hold buffers against the derates on the unshared part of the tree.
+Stitching them again by clock leaf with lockup latches after the tree
+(flow/top_cts.tcl, flow/scan_restitch.tcl) is not part of the flow; it runs
+at commit 9b435bc (runs/top_hold.rst).
 
 Each unit's copy of the core reset stands at the centre of the registers and
-gates that it reaches, or just past the nearest edge of a partition that
-covers that point, with the inverters and buffers between it and its loads
-beside it (flow/top_places.tcl), so that each of them drives its loads from
-there.
+gates that it reaches (flow/top_places.tcl).
 
 .. list-table::
    :header-rows: 1

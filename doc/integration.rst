@@ -484,8 +484,9 @@ signed off at every level in the release run (runs/release.rst).
      - Release 1.0's routed top holds 4,206: 2,564 on scan hops between
        clock leaves, 1,146 on stream inputs with a zero minimum delay, 370
        between top registers, 107 on register port inputs and 19 others
-       (runs/top_hold.rst). The flow after release 1.0 stitches the top's
-       chains by clock leaf with lockup latches; its top is not yet closed.
+       (runs/top_hold.rst). Stitching the top's chains by clock leaf with
+       lockup latches cut them to 1,716 on a trial top that failed sign-off;
+       it is not part of the flow and runs at commit 9b435bc.
    * - the ECO's size and loop slack
      - README, signoff/pending eco_gates
      - The arbiter gains 10 flops, 52 logic gates and 26 buffers (78 against

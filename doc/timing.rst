@@ -322,15 +322,6 @@ under the margin, round by round, where the input keeps 60 ps of setup; on
 the top it took 109 buffers in six rounds to reach +9.9 ps. The routed hold
 stage runs it too at the top.
 
-Once the top's tree is built, its chains are stitched again by clock leaf
-(doc/floorplan.rst, Scan chains), and a hop from one leaf to another passes a
-DLLx1 lockup latch on the launching flop's leaf. The launching flop and the
-latch share a leaf, so their hop holds as a hop within a leaf does; the latch
-passes the bit on the falling edge, so the next flop's hold has half a period
-in hand and its setup half a period at the flow's 1 GHz. Sign-off times these
-paths in the shift mode at 10 ns, and the functional mode holds scan_en low.
-No timing exception is added for them.
-
 Routed hold
 ~~~~~~~~~~~
 

@@ -37,62 +37,6 @@ proc report_state {label} {
 }
 report_state before
 
-# Clock slew. Sign-off bounds the slew at every clock pin to 60 ps at TT. The top's leaves are bound by their wires,
-# whose slew at TT is about nine tenths of that at SS here, so a clock net whose pins read over 60 ps at SS has its
-# driving buffer sized up, a step at a time, until they read under it or the driver is the largest; the ECO's
-# placement and routing below then take the resized cell like any other.
-set clock_slew_bound 60.0
-set buffer_steps {BUFx2 BUFx3 BUFx4 BUFx4f BUFx5 BUFx6f BUFx8 BUFx10 BUFx12 BUFx12f BUFx16f BUFx24}
-proc clock_net_slew {net} {
-  set worst 0.0
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal]} {
-      set slew [get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] slew_max]
-      if {$slew ne "" && $slew > $worst} {
-        set worst $slew
-      }
-    }
-  }
-  return $worst
-}
-set clock_nets {}
-foreach inst [[block] getInsts] {
-  set clock_pin [$inst findITerm CLK]
-  if {$clock_pin ne "NULL" && [$clock_pin getNet] ne "NULL"} {
-    dict set clock_nets [[$clock_pin getNet] getName] [$clock_pin getNet]
-  }
-}
-set clock_resized 0
-dict for {name net} $clock_nets {
-  set slew [clock_net_slew $net]
-  if {$slew <= $clock_slew_bound} {
-    continue
-  }
-  set driver {}
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set driver [$iterm getInst]
-    }
-  }
-  set before $slew
-  while {$driver ne "" && $slew > $clock_slew_bound &&
-      [regexp {^(BUFx[0-9]+f?)(_ASAP7_75t_[RL])$} [[$driver getMaster] getName] -> size flavour]} {
-    set step [lsearch -exact $buffer_steps $size]
-    if {$step < 0 || $step == [llength $buffer_steps] - 1} {
-      break
-    }
-    replace_cell [get_cells [$driver getName]] [lindex $buffer_steps [expr {$step + 1}]]$flavour
-    set slew [clock_net_slew $net]
-  }
-  set master [expr {$driver eq "" ? "no driver" : [[$driver getMaster] getName]}]
-  puts [format "route fix: clock net %s, %.1f ps at SS, now %.1f ps, driven by %s" $name $before $slew $master]
-  if {$slew > $clock_slew_bound} {
-    puts "route fix: clock net $name keeps its slew over $clock_slew_bound ps"
-  }
-  incr clock_resized
-}
-puts "route fix: $clock_resized clock nets over $clock_slew_bound ps at SS"
-
 # cells as they stand: name, master and place
 set before {}
 foreach inst [[block] getInsts] {
@@ -106,6 +50,106 @@ foreach net [[block] getNets] {
   }
   dict set pins_before [$net getName] [lsort $terms]
 }
+
+# Clock slew. Sign-off bounds the slew at every clock pin to 60 ps at TT. The top's leaves are bound by their wires,
+# whose slew at TT is about nine tenths of that at SS here. A clock net whose pins read over 60 ps at SS on the
+# extracted wires has its driving buffer moved to the mean place of its loads, since the tree can leave a leaf's
+# buffer at its branch point: on the top of the sequencer's START refusal, clkbuf_1_1__f_clktap_net_37 stood 14 to 19
+# um from its 15 clock gates in the result unit, 77.7 ps at SS, and the largest buffer there still read 68.7 ps. Then,
+# on the placement estimate of the moved wires, the buffer is sized up a step at a time while its pins read over 50
+# ps, the margin covering the routed wire's detours. The driver is then new or moved to the ECO's placement and
+# routing below, which route its nets again. With no such net, the stage is as before.
+set clock_slew_bound 60.0
+set clock_slew_aim 50.0
+set buffer_steps {BUFx2 BUFx3 BUFx4 BUFx4f BUFx5 BUFx6f BUFx8 BUFx10 BUFx12 BUFx12f BUFx16f BUFx24}
+proc clock_net_slew {net} {
+  set worst 0.0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      set slew [get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] slew_max]
+      if {$slew ne "" && $slew > $worst} {
+        set worst $slew
+      }
+    }
+  }
+  return $worst
+}
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+set clock_nets {}
+foreach inst [[block] getInsts] {
+  set clock_pin [$inst findITerm CLK]
+  if {$clock_pin ne "NULL" && [$clock_pin getNet] ne "NULL"} {
+    dict set clock_nets [[$clock_pin getNet] getName] [$clock_pin getNet]
+  }
+}
+set slow_clock_nets {}
+dict for {name net} $clock_nets {
+  set slew [clock_net_slew $net]
+  if {$slew <= $clock_slew_bound} {
+    continue
+  }
+  set driver [net_driver $net]
+  if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+    puts [format "route fix: clock net %s, %.1f ps at SS, has no buffer to move or size" $name $slew]
+    continue
+  }
+  set sum_x 0
+  set sum_y 0
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [$iterm getAvgXY] found x y
+      if {!$found} {
+        lassign [[$iterm getInst] getLocation] x y
+      }
+      incr sum_x $x
+      incr sum_y $y
+      incr loads
+    }
+  }
+  lassign [$driver getLocation] old_x old_y
+  set x [expr {round($sum_x / $loads - [[$driver getMaster] getWidth] / 2)}]
+  set y [expr {round($sum_y / $loads - [[$driver getMaster] getHeight] / 2)}]
+  $driver setLocation $x $y
+  $driver setPlacementStatus PLACED
+  puts [format "route fix: clock net %s, %.1f ps at SS: %s moved from (%.2f, %.2f) to the mean of its %d loads (%.2f,\
+    %.2f)" $name $slew [$driver getName] [ord::dbu_to_microns $old_x] [ord::dbu_to_microns $old_y] $loads \
+    [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+  lappend slow_clock_nets $net
+}
+if {[llength $slow_clock_nets]} {
+  estimate_parasitics -placement
+  foreach net $slow_clock_nets {
+    set driver [net_driver $net]
+    set slew [clock_net_slew $net]
+    set first $slew
+    while {$slew > $clock_slew_aim &&
+        [regexp {^(BUFx[0-9]+f?)(_ASAP7_75t_[RL])$} [[$driver getMaster] getName] -> size flavour]} {
+      set step [lsearch -exact $buffer_steps $size]
+      if {$step < 0 || $step == [llength $buffer_steps] - 1} {
+        break
+      }
+      replace_cell [get_cells [$driver getName]] [lindex $buffer_steps [expr {$step + 1}]]$flavour
+      set slew [clock_net_slew $net]
+    }
+    puts [format "route fix: clock net %s, %.1f ps at SS placed, %.1f ps driven by %s" [$net getName] $first $slew \
+      [[$driver getMaster] getName]]
+    if {$slew > $clock_slew_aim} {
+      puts "route fix: clock net [$net getName] keeps its placed slew over $clock_slew_aim ps"
+    }
+  }
+  # the resized drivers' nets are estimated again, and the extracted wires read again for the rest
+  estimate_parasitics -placement
+  read_extracted
+}
+puts "route fix: [llength $slow_clock_nets] clock nets over $clock_slew_bound ps at SS"
 
 # Useful skew on the routed tree. The top's registers sit 600 to 800 ps down the tree, on taps whose paths share
 # little beyond the trunk's first buffers, so the 5% early and late derates alone move a path between two taps by

@@ -286,7 +286,7 @@ set locked {}
 foreach inst [[block] getInsts] {
   set name [$inst getName]
   if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before $name] && \
-      [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
+      [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
     lappend locked $inst
     $inst setPlacementStatus LOCKED
   }

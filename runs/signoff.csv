@@ -40,30 +40,30 @@ dce_tile,synth_cells,23954
 dce_tile,timed_endpoints,13876
 dce_tile,wire_length_um,117031
 hadar_dce,bench_macs_per_cycle,118.96
-hadar_dce,cell_area_um2,3566.75
+hadar_dce,cell_area_um2,3503.4
 hadar_dce,core_area_um2,81881.3
 hadar_dce,die_area_um2,82462.8
 hadar_dce,excepted_endpoints,577
 hadar_dce,exceptions,17
-hadar_dce,hold_slack_ns,0.001729
-hadar_dce,max_delays_ns,12.7679
+hadar_dce,hold_slack_ns,0.002847
+hadar_dce,max_delays_ns,12.7185
 hadar_dce,period_ns,1
-hadar_dce,power_mw,220.571
-hadar_dce,setup_slack_ns,0.012249
-hadar_dce,synth_cells,14420
+hadar_dce,power_mw,220.454
+hadar_dce,setup_slack_ns,0.029312
+hadar_dce,synth_cells,14359
 hadar_dce,timed_endpoints,20267
-hadar_dce,wire_length_um,240483
+hadar_dce,wire_length_um,234822
 hadar_dce_eco,bench_macs_per_cycle,118.96
-hadar_dce_eco,cell_area_um2,3566.75
+hadar_dce_eco,cell_area_um2,3503.4
 hadar_dce_eco,core_area_um2,81881.3
 hadar_dce_eco,die_area_um2,82462.8
 hadar_dce_eco,excepted_endpoints,577
 hadar_dce_eco,exceptions,17
-hadar_dce_eco,hold_slack_ns,0.001729
-hadar_dce_eco,max_delays_ns,12.7679
+hadar_dce_eco,hold_slack_ns,0.002847
+hadar_dce_eco,max_delays_ns,12.7185
 hadar_dce_eco,period_ns,1
-hadar_dce_eco,power_mw,220.594
-hadar_dce_eco,setup_slack_ns,0.012249
-hadar_dce_eco,synth_cells,14420
+hadar_dce_eco,power_mw,220.477
+hadar_dce_eco,setup_slack_ns,0.029312
+hadar_dce_eco,synth_cells,14359
 hadar_dce_eco,timed_endpoints,20267
-hadar_dce_eco,wire_length_um,240483
+hadar_dce_eco,wire_length_um,234822

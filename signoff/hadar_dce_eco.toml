@@ -27,6 +27,8 @@ lib = { slow = "build/views/dce_tile_slow.lib", typical = "build/views/dce_tile_
 name = "dce_bank"
 lef = "build/eco/views/dce_bank.lef"
 gds = "build/eco/bank/final.gds"
+# the run that judged this bank: dce_bank_eco's, since the base revision's run judges a dce_bank too
+report = "build/signoff/dce_bank_eco/report.json"
 lib = { slow = "build/eco/views/dce_bank_slow.lib", typical = "build/eco/views/dce_bank_typical.lib", fast = "build/eco/views/dce_bank_fast.lib" }
 
 # memories inside the partitions

@@ -8,6 +8,192 @@ the project's own checks of both revisions in four lanes. An own check that
 fails while signoff/pending holds its row is reported open, and one that
 passes while its row is still there fails, since the row must then go.
 
+Release 1.0.1
+-------------
+
+Release 1.0.1 lays out the sequencer's START refusal (CL-4). Its layouts
+were built in steps on one clone (/var/cache on this machine, outside the
+project's folder) at 8 threads a stage, and judged by one ``make -j 3
+signoff``, which reused them by their signatures. It is not a run from an
+empty folder.
+
+.. list-table:: Steps (UTC, 27 December)
+   :header-rows: 1
+
+   * - step
+     - commit
+     - what it did
+   * - 09:27 to 10:36
+     - 9b435bc
+     - the tile, the bank and their views (tile GDS 09:59, bank GDS and
+       views 10:18), identical to release 1.0's: their flows and RTL are
+       unchanged since
+   * - 10:37 to 11:45
+     - cecea5c
+     - ``make -j 3 signoff`` (the first start at 10:36 stopped at once on
+       the tool check: rumur was not installed): the tile, bank and ECO
+       bank signed off (PASS), the top built to its routed hold stage
+       (13_eco at 11:31, -33.8 ps at SS in the flow), then 14_fix_first
+       stopped with EST-0104 in the routed ECO's clock-slew step (mended at
+       6e99c8f)
+   * - 12:00 to 12:23
+     - 6e99c8f
+     - 14_fix_first again, stopped at check_placement on the moved clock
+       buffer (DPL-0006, mended at 9b24c1e); stopped by hand
+   * - 12:25 to 12:52
+     - 9b24c1e
+     - ``make build/top/final.gds eco-engine``: two routed rounds (-14.0 ps,
+       then +7.3 ps at SS, no router violation), the threshold-voltage step
+       (17 cells, +31.2 ps in the flow), fill, the GDS and the ECO engine's
+       GDS
+   * - 13:05 to 13:10
+     - 9b24c1e
+     - ``signoff run --record --only`` on both engines (everything but lock,
+       coverage, mutants, gatesim, equiv, rtl, macros, grid, antenna, ir,
+       drc, lvs, rebuilt, levels, goals and faults), committed as 6447224:
+       the wire length had moved 2.35% from the record
+   * - 13:10:39 to 14:03:38
+     - 6447224
+     - ``make -j 3 signoff``: every flow stage found up to date, the five
+       configurations under ``--release``, the hand-off and the own checks;
+       make exited 2, since the ECO engine failed levels and, from it,
+       record
+   * - 14:00 to 14:24
+     - ea4c623
+     - ``signoff run signoff/hadar_dce_eco.toml --release`` in a checkout
+       beside the project's folder, reading the same build: the ECO bank
+       macro names its sign-off report
+
+The ECO engine failed levels in the run of 6447224 with "dce_bank: no run
+of its own has judged this GDS", though the ECO bank's run had judged that
+GDS and RTL (the same hashes in both reports) and passed: the base bank's
+run, which also judges a dce_bank, ended after it. Its power then left the
+bank out (141.3 mW against the recorded 220.48). At ea4c623 the macro names
+the ECO bank's report.
+
+The clone lay outside the project's folder, so no ../shared/lock was found
+there and every run of 6447224 reports lock N/A. ``signoff run --only lock``
+of each of the five configurations at ea4c623, in a checkout beside the
+project's folder, passes, and so does ``signoff lock``.
+
+.. list-table:: Sign-off verdicts of release 1.0.1
+   :header-rows: 1
+
+   * - configuration
+     - verdict
+     - setup WNS at SS
+     - hold at FF
+     - power at TT
+     - IR drop
+     - bench MACs a cycle
+   * - dce_tile
+     - SIGNOFF PASS, 28 checks (6447224)
+     - +30.0 ps
+     - +3.9 ps
+     - 34.0 mW
+     - 0.762%
+     - 118.96
+   * - dce_bank
+     - SIGNOFF PASS, 28 checks (6447224)
+     - +22.8 ps
+     - +4.8 ps
+     - 79.2 mW
+     - 0.66%
+     - 119.04
+   * - dce_bank_eco
+     - SIGNOFF PASS, 29 checks (6447224)
+     - +15.0 ps
+     - +4.2 ps
+     - 79.2 mW
+     - 0.66%
+     - 119.04
+   * - hadar_dce
+     - SIGNOFF PASS, 29 checks (6447224)
+     - +29.3 ps (shift +35.8 ps)
+     - +2.8 ps
+     - 220.5 mW
+     - 0.79%
+     - 118.96
+   * - hadar_dce_eco
+     - SIGNOFF PASS, 31 checks (ea4c623)
+     - +29.3 ps (shift +35.8 ps)
+     - +2.8 ps
+     - 220.5 mW
+     - 0.79%
+     - 118.96
+
+TNS is 0 at every level. The lines of the log of 6447224::
+
+    dce_tile: SIGNOFF PASS dce_tile: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+    dce_bank_eco: SIGNOFF PASS dce_bank_eco: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+    dce_bank: SIGNOFF PASS dce_bank: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+    hadar_dce_eco: SIGNOFF FAIL hadar_dce_eco (not signed off): 28 passed; failed: levels, record; not applicable: lock, antenna, rebuilt, faults
+    hadar_dce: SIGNOFF PASS hadar_dce: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+
+and of the ECO engine's run at ea4c623::
+
+    SIGNOFF PASS hadar_dce_eco: 31 passed; not applicable: antenna, rebuilt, faults
+
+Own checks of the run of 6447224, in four lanes after the sign-offs: every
+one passed but eco-synth, open under signoff/pending eco_gates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - base revision
+     - ECO revision
+   * - flat-SS
+     - pass: setup +22.8 ps, hold +18.7 ps; across partitions +53.3 and
+       +32.6 ps
+     - pass: setup +15.0 ps (inside the ECO bank), hold +18.7 ps; across
+       partitions +53.8 and +32.6 ps
+   * - flat-FF
+     - pass: setup +214.3 ps, hold +2.8 ps; no hold path across partitions
+       among the 2,000 worst endpoints
+     - pass: setup +212.7 ps, hold +2.8 ps; no hold path across partitions
+       among the 2,000 worst endpoints
+   * - interface-SS, interface-FF
+     - pass: the views read at most 29.2 ps (SS, 40 pins) and 4.1 ps (FF,
+       20 pins) below flat timing
+     - pass
+   * - scan
+     - pass: tile 2 x 1,666, bank 2 x 1,707; top 13 chains, 21,057 scan
+       flops; scan-ports and its bad inputs pass
+     - pass: the bank's chains 1,713 and 1,707; top 13 chains, 21,063 scan
+       flops
+   * - clock
+     - pass: the top's clk_core registers at 396.4 to 794.7 ps (mean 684.5
+       ps, 3,982 pins), clk_cfg 135.8 to 174.7 ps (mean 149.0, 338 pins)
+     - pass: the ECO bank's clk_core registers at 222.0 to 325.8 ps (mean
+       282.5 ps, 3,420 pins)
+   * - final-check
+     - pass at every level
+     - pass
+   * - ir-share
+     - pass: worst partition plus top 1.55% against 3.0%
+     - pass: 1.55% against 3.0%
+   * - four-state
+     - pass
+     - pass
+   * - model, model-mutants
+     - pass
+     -
+   * - eco-proof
+     -
+     - pass
+   * - eco-synth
+     -
+     - open (signoff/pending eco_gates)
+
+``make handoff`` wrote 24 files and a manifest for each revision, naming
+commit 6447224. The engine's GDS holds 189 structures, each library cell as
+the platform draws it: 163,310,980 bytes in the base revision and
+163,722,960 in the ECO revision.
+
+Release 1.0
+-----------
+
 Release 1.0 is the run of commit af29e3e, made on a fresh clone
 with an empty build folder, at 8 threads a flow stage, 8 cores for each
 partition's sign-off and 7 for each engine's. It started at 04:17:02 UTC and

@@ -471,3 +471,13 @@ recorded run are also in signoff.csv.
      - 0 router violations
      - 351.864 x 234.360
      - top_hold.rst
+   * - release 1.0.1's top: the sequencer's START refusal, release 1.0's flow with the routed ECO's clock-slew step (flow of 9b24c1e)
+     - hadar_dce
+     - GDS; 3,906 hold buffers, 22,696 placed cells; sign-off PASS (6447224)
+     - +29.3 (sign-off; shift +35.8)
+     - 0
+     - +2.8 ps (sign-off)
+     - 0
+     - 0 router violations; drc and lvs pass
+     - 351.864 x 234.360
+     - release.rst

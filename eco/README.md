@@ -336,8 +336,8 @@ generators' slack misses the loop report's 100 ps margin.
 
 ## Not checked
 
-- The top bench (hadar_dce_tb) passes on the ECO revision's RTL (make
-  eco-function, 15 of 15 items), but its round spacing check and its check
+- The top bench (hadar_dce_tb) passes on the ECO revision's RTL (sign-off's
+  bench at the ECO engine, 16 of 16 items, release 1.0.1), but its round spacing check and its check
   that a last tap's beats leave on consecutive cycles do not hold while a slab
   streams during a layer, so the ECO's wins during a layer are judged by the
   bank bench.

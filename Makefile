@@ -13,6 +13,7 @@ include tests/scan/scan.mk
 include flow/eco_checks.mk
 
 .PHONY: ci ci-parts ci-top ci-partitions ci-layout model-test function early floorplan-check signoff signoff-own tools \
+  install-tools \
   tools-negative route-violations-faults
 
 # The checks that every landing must pass, in three lanes side by side:
@@ -77,9 +78,31 @@ floorplan-check: bank-check
 SIGNOFF_RESULTS := build/signoff
 SIGNOFF_MODE ?= --release
 SIGNOFF_CONFIGS := dce_tile dce_bank hadar_dce dce_bank_eco hadar_dce_eco
-signoff: tools
+signoff: install-tools .WAIT tools
 	@status=0; $(MAKE) --no-print-directory signoff-configs handoff || status=1; \
 	  $(MAKE) --no-print-directory signoff-own || status=1; exit $$status
+
+# What the release run installs where it is missing, before the tool check: each command with its Debian package,
+# then the klayout module of $(PYTHON_EXE) from PyPI. Debian's packages need root, or sudo without a password; the
+# package lists are read again only when an install from the present ones fails. The EDA tools, the signoff command
+# and the platform come with the machine's installation and are only checked (tools).
+INSTALL_APT := rumur:rumur cc:gcc gzip:gzip patch:patch sha256sum:coreutils
+APT_GET ?= apt-get
+install-tools:
+	@mkdir -p build; need=; for pair in $(INSTALL_APT); do \
+	  command -v $${pair%%:*} > /dev/null || need="$$need $${pair#*:}"; done; \
+	  if [ -n "$$need" ]; then \
+	    root=; test "$$(id -u)" = 0 || root="sudo -n"; \
+	    apt="$$root env DEBIAN_FRONTEND=noninteractive $(APT_GET)"; \
+	    echo "install-tools: installing$$need from Debian's packages"; \
+	    { $$apt install -y -q --no-install-recommends $$need || \
+	      { $$apt update -q && $$apt install -y -q --no-install-recommends $$need; }; } > build/install-tools.log 2>&1 || \
+	      { echo "install-tools: could not install$$need (build/install-tools.log; README, Building)"; exit 1; }; \
+	  fi; \
+	  $(PYTHON_EXE) -c 'import klayout.db' 2> /dev/null || { echo "install-tools: installing klayout in $(PYTHON_EXE)"; \
+	    $(PYTHON_EXE) -m pip install --quiet --disable-pip-version-check klayout >> build/install-tools.log 2>&1 || \
+	      { echo "install-tools: could not install klayout (build/install-tools.log; README, Building)"; exit 1; }; }; \
+	  echo "install-tools: Debian's packages and the klayout module in place"
 
 # Every tool that the release run calls, checked before its first stage: the model checks come last, six hours in.
 RELEASE_TOOLS := signoff yosys openroad sta klayout iverilog vvp verilator sby yices-smt2 rumur cc gzip patch sha256sum \
@@ -96,6 +119,10 @@ tools-negative:
 	@$(MAKE) --no-print-directory tools RELEASE_TOOLS="yosys no_such_tool" > build/tools-negative.log 2>&1 && \
 	  { echo "tools passed a missing command"; exit 1; } || true
 	@grep -q "tools: missing no_such_tool" build/tools-negative.log && echo "tools fails on a missing command, as it must"
+	@$(MAKE) --no-print-directory install-tools INSTALL_APT="no_such_tool:no-such-package" APT_GET=false \
+	  > build/install-tools-negative.log 2>&1 && { echo "install-tools passed a package it could not install"; exit 1; } || true
+	@grep -q "install-tools: could not install no-such-package" build/install-tools-negative.log && \
+	  echo "install-tools fails on a package it cannot install, as it must"
 
 # The count of routing violations that the top's routed ECO (flow/route_fix.tcl) fails on, on a report with one, an
 # empty one, one in another form and a missing one.

@@ -25,8 +25,11 @@ top's in amber in the channels.
 
 Release 1.0 is built again from its own commit: check out af29e3e into an
 empty folder, install rumur (that commit has no tool check), and run
-`make -j 3 signoff`. Release 1.0.1 is built the same way from ea4c623. The
-commits after ea4c623 change documents and run records only.
+`make -j 3 signoff`. Release 1.0.1 is built the same way from ea4c623
+(install rumur there too: its tool check stops the run without it). The
+commits after ea4c623 change documents, run records and the release run's
+installation of its Debian packages (`make install-tools`); none changes the
+design, its bench or its flows.
 
 ## Targets and results
 
@@ -166,9 +169,13 @@ flow and run at commit 9b435bc.
 
 ## Building
 
-Required tools are listed below. `make tools` checks each one that the
-release run calls, and `make signoff` runs it first, so a missing tool stops
-the run at once with its name. The ASAP7 platform is read where the OpenROAD
+Required tools are listed below. `make signoff` first installs, where
+their commands are missing, the Debian packages of the table (rumur, gcc,
+gzip, patch, coreutils), as root or through sudo without a password, and
+the klayout module where `$PYTHON_EXE` lacks it (`make install-tools`). It
+then runs `make tools`, which checks every tool that the release run calls,
+so a tool that is missing and could not be installed stops the run at once
+with its name. The ASAP7 platform is read where the OpenROAD
 flow scripts install it (`$FLOW_HOME/platforms/asap7`).
 
 | tool | used by | install |
@@ -182,7 +189,8 @@ flow scripts install it (`$FLOW_HOME/platforms/asap7`).
 
 | command | what it does |
 |---|---|
-| `make tools` | every tool that the release run calls, failing with the name of one that is missing (`make tools-negative` shows it failing) |
+| `make install-tools` | the Debian packages and the klayout module of the table, where missing, failing with the name of a package that it could not install (its log is build/install-tools.log) |
+| `make tools` | every tool that the release run calls, failing with the name of one that is missing (`make tools-negative` shows it and `make install-tools` failing) |
 | `make ci` | the test command: model tests, bench, coverage and mutants of every level, the bank flow check, the early constraint checks and the floorplan check, in three lanes side by side (10 threads) |
 | `make -j 3 signoff` | the release run: both revisions from their sources to GDS with their hand-off (8 threads a stage), `signoff run --release` on each of the five configurations as soon as what it reads is built (the two engines side by side), then the project's own checks on both revisions in four lanes (4 h 01 min from a clean checkout, runs/release.rst; `SIGNOFF_CORES` sets the partitions' sign-off cores, 8 by default, and `SIGNOFF_CORES_TOP` each engine's, 7; `SIGNOFF_MODE=--record` writes the figures to runs/signoff.csv instead) |
 | `make top-place` | every level through synthesis and scan-stitched detailed placement |
@@ -244,7 +252,7 @@ Closed:
 - the ECO engine (the base top and tiles with the ECO bank) on the top of release 1.0.1, its [frozen] table on that top's database: SIGNOFF PASS under `--release`; every own check of the ECO revision passes (flat, interface, scan, clock, final-check, ir-share, four-state, eco-proof), eco-synth aside;
 - `make handoff`: both revisions, 24 files and a manifest each, naming 6447224 (doc/integration.rst, Hand-off);
 - the engine GDS defines each cell once (flow/merge_gds.py, checked by flow/gds_cells.py where the top's GDS is built and before each hand-off manifest; make gds-cells-faults shows it failing on the old merge); drc and lvs pass on it at both engines;
-- `make tools` checks every tool that the release run calls before its first stage;
+- `make signoff` installs the Debian packages and the klayout module that the release run calls where they are missing (`make install-tools`), then `make tools` checks every tool that it calls, before its first stage;
 - CI on a fresh clone in 536 s (ea4c623) at nice 19 beside the ECO engine's sign-off, and 693 s (cecea5c) beside the top's routing.
 
 Open (signoff/pending has each that is a miss, with its figure):

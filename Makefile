@@ -104,7 +104,7 @@ install-tools:
 	      { echo "install-tools: could not install klayout (build/install-tools.log; README, Building)"; exit 1; }; }; \
 	  echo "install-tools: Debian's packages and the klayout module in place"
 
-# Every tool that the release run calls, checked before its first stage: the model checks come last, six hours in.
+# Every tool that the release run calls, checked before its first stage: the model checks come last, hours in.
 RELEASE_TOOLS := signoff yosys openroad sta klayout iverilog vvp verilator sby yices-smt2 rumur cc gzip patch sha256sum \
   python3
 tools:

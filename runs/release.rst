@@ -8,6 +8,125 @@ the project's own checks of both revisions in four lanes. An own check that
 fails while signoff/pending holds its row is reported open, and one that
 passes while its row is still there fails, since the row must then go.
 
+Clean run of commit 3232bce
+---------------------------
+
+``make -j 3 signoff`` ran on a fresh clone of commit 3232bce with an empty
+build folder, beside the project's folder, on a machine without rumur, at 8
+threads a flow stage, 8 cores for each partition's sign-off and 7 for each
+engine's. It started at 17:31:54 UTC on 27 December and ended at 20:01:23,
+so it took 2 h 29 min, and make exited 0. Its first step,
+``make install-tools``, installed rumur from Debian's packages; ``make
+tools`` then found its 16 commands, the klayout module and the platform.
+Only a CI rehearsal at nice 19 (17:33 to 17:41) shared the machine with it.
+
+The design, its bench and its flows are those of release 1.0.1 (ea4c623):
+the commits between change documents, run records and the release run's
+installation step only. The layouts came out as release 1.0.1's: the same
+figures, and the engine's GDS 163,310,980 bytes in the base revision and
+163,722,960 in the ECO revision, as there.
+
+.. list-table:: End of each step (UTC, 27 December)
+   :header-rows: 1
+
+   * - step
+     - dce_tile
+     - dce_bank
+     - hadar_dce
+     - ECO bank
+   * - synthesis
+     - 17:33
+     - 17:32
+     - 17:32
+     - 17:33
+   * - global routing (11_grt)
+     - 17:37
+     - 17:39
+     - 18:26 (floorplan 18:20, after the bank's views)
+     - not a stage of the ECO
+   * - detailed routing (12_route)
+     - 17:50
+     - 17:59
+     - 18:42
+     - 18:44 (the ECO stage on the routed bank, its threshold-voltage
+       step included)
+   * - routed hold stage (13_eco)
+     - 18:02
+     - 18:19
+     - 18:58
+     -
+   * - ECO on the routed block (14_fix)
+     - not a partition stage
+     - not a partition stage
+     - 19:21
+     -
+   * - fill and GDS
+     - 18:03
+     - 18:19
+     - 19:23
+     - 18:46
+   * - signoff run --release
+     - 18:10
+     - 18:28
+     - 19:44
+     - 18:54
+
+The ECO engine's sign-off ended at 19:44 beside the base engine's, the
+hand-off of both revisions at 19:25, and the own checks ran from 19:44 to
+20:01. drc took 1,111 s (base engine) and 1,131 s (ECO engine) at 7 cores.
+
+.. list-table:: Sign-off verdicts (``signoff run --release``, lock compared)
+   :header-rows: 1
+
+   * - configuration
+     - verdict
+     - setup WNS at SS
+     - hold at FF
+     - power at TT
+   * - dce_tile
+     - SIGNOFF PASS, 29 checks
+     - +30.0 ps
+     - +3.9 ps
+     - 33.97 mW
+   * - dce_bank
+     - SIGNOFF PASS, 29 checks
+     - +22.8 ps
+     - +4.8 ps
+     - 79.16 mW
+   * - dce_bank_eco
+     - SIGNOFF PASS, 30 checks
+     - +15.0 ps
+     - +4.2 ps
+     - 79.18 mW
+   * - hadar_dce
+     - SIGNOFF PASS, 30 checks
+     - +29.3 ps
+     - +2.8 ps
+     - 220.45 mW
+   * - hadar_dce_eco
+     - SIGNOFF PASS, 31 checks
+     - +29.3 ps
+     - +2.8 ps
+     - 220.48 mW
+
+The record check passed at each, so every figure lies within 2% of
+runs/signoff.csv. The lines of the log::
+
+    dce_tile: SIGNOFF PASS dce_tile: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    dce_bank: SIGNOFF PASS dce_bank: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    dce_bank_eco: SIGNOFF PASS dce_bank_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    hadar_dce: SIGNOFF PASS hadar_dce: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    hadar_dce_eco: SIGNOFF PASS hadar_dce_eco: 31 passed; not applicable: antenna, rebuilt, faults
+
+Every own check of both revisions passed (30 of 31), except eco-synth,
+which is open under signoff/pending eco_gates: ``added: 10 flops, 175
+gates (under 60 required)`` across the bank, 78 of them at the arbiter
+(runs/eco_gates.rst). Among them: flat-SS setup +22.8 ps, hold +18.7 ps,
+across partitions +53.3 and +32.6 ps; flat-FF hold +2.8 ps, no crossing
+hold path among the 2,000 worst endpoints; ir-share 1.55% against 3.0%;
+scan-top 13 chains, 21,057 scan flops. ``make handoff`` wrote 24 files and
+a manifest for each revision, each manifest naming commit 3232bce.
+
 Release 1.0.1
 -------------
 

@@ -481,3 +481,33 @@ recorded run are also in signoff.csv.
      - 0 router violations; drc and lvs pass
      - 351.864 x 234.360
      - release.rst
+   * - clean checkout, make -j 3 signoff (commit 3232bce, release 1.0.1's design and flows)
+     - dce_tile
+     - GDS, SIGNOFF PASS (29 checks)
+     - +30.0
+     - 0
+     - +3.9 ps
+     - 0
+     - 0 (router); deck passes
+     - 89.208 x 100.440
+     - release.rst
+   * - clean checkout, make -j 3 signoff (commit 3232bce, release 1.0.1's design and flows)
+     - dce_bank
+     - GDS, SIGNOFF PASS (29 checks)
+     - +22.8
+     - 0
+     - +4.8 ps
+     - 0
+     - 0 (router); deck passes
+     - 150.984 x 212.760
+     - release.rst
+   * - clean checkout, make -j 3 signoff (commit 3232bce, release 1.0.1's design and flows)
+     - hadar_dce
+     - GDS after 14_fix, SIGNOFF PASS (30 checks)
+     - +29.3 (shift +35.8)
+     - 0
+     - +2.8 ps
+     - 0
+     - 0 router violations; drc and lvs pass
+     - 351.864 x 234.360
+     - release.rst

@@ -29,7 +29,12 @@ empty folder, install rumur (that commit has no tool check), and run
 (install rumur there too: its tool check stops the run without it). The
 commits after ea4c623 change documents, run records and the release run's
 installation of its Debian packages (`make install-tools`); none changes the
-design, its bench or its flows.
+design, its bench or its flows. From 3232bce on, `make -j 3 signoff`
+installs rumur itself. At 3232bce it built both revisions of release
+1.0.1's design on a fresh clone with an empty build folder, on a machine
+without rumur, in 2 h 29 min: SIGNOFF PASS under `--release` at every level
+of both revisions, with the lock compared (runs/release.rst, Clean run of
+commit 3232bce).
 
 ## Targets and results
 
@@ -47,7 +52,13 @@ checks), dce_bank (28), hadar_dce (29), dce_bank_eco (29) and hadar_dce_eco
 folder, so the runs of 6447224 found no lock to compare (lock N/A); `signoff
 run --only lock` of each configuration at ea4c623 passes, as does `signoff
 lock`. Every own check passed, except eco-synth, the ECO's gate count, which
-is open.
+is open. The clean run of commit 3232bce, from an empty folder, gave the
+same sign-off figures, each within the record check's 2% of
+runs/signoff.csv; those of this section that its reports give (setup, hold,
+power, IR drop, clock slew, port skew, bench, die area, synthesized cells)
+and its flat-SS, flat-FF and ir-share figures are equal, with the lock
+compared at each of the five configurations (lock passes; 29, 29, 30, 30
+and 31 checks), and the same engine GDS sizes.
 
 ### Base revision
 
@@ -70,7 +81,7 @@ is open.
 | scan chains | every chain shifts | tile 2 x 1,666 and bank 2 x 1,707 on the routed netlists; top 13 chains, 21,057 scan flops across the hierarchy, 2,149 shift cycles | release 1.0.1, make scan-LEVEL |
 | die area (goal from RTL freeze) | tile 9,000, bank 32,200, engine 82,500 um2 | tile 8,960.1, bank 32,123.4, engine 82,462.8 um2 (sign-off, goals pass) | release 1.0.1 |
 | cells | about 126,000 placed (tile 24,000, bank 19,000, top 11,000) | synthesized: tile 23,954, bank 22,799, top 14,359; placed: tile 26,697, bank 25,504, top 22,696, engine 154,988; sign-off's logic cells across the levels 126,051 | release 1.0.1 |
-| make signoff | about six hours | release 1.0: 4 h 01 min from a clean checkout of af29e3e (both revisions, make exited 0), with scratch runs beside it for its first 80 minutes; 3 h 24 min for the first release run on an idle machine; release 1.0.1 has no run from an empty folder (Status) | runs/release.rst |
+| make signoff | about six hours | 2 h 29 min from a clean checkout of 3232bce (release 1.0.1's design, both revisions, make exited 0), with only a CI rehearsal beside it for 8 minutes; release 1.0: 4 h 01 min from a clean checkout of af29e3e, with scratch runs beside it for its first 80 minutes | runs/release.rst |
 | CI | about 20 minutes | 536 s on a fresh clone of ea4c623 with an empty HOME at nice 19 beside the ECO engine's sign-off; 693 s (cecea5c) beside the top's detailed routing; release 1.0: 469 s (31f8e40) on an idle machine | .ci/run |
 
 ### ECO revision
@@ -192,7 +203,7 @@ flow scripts install it (`$FLOW_HOME/platforms/asap7`).
 | `make install-tools` | the Debian packages and the klayout module of the table, where missing, failing with the name of a package that it could not install (its log is build/install-tools.log) |
 | `make tools` | every tool that the release run calls, failing with the name of one that is missing (`make tools-negative` shows it and `make install-tools` failing) |
 | `make ci` | the test command: model tests, bench, coverage and mutants of every level, the bank flow check, the early constraint checks and the floorplan check, in three lanes side by side (10 threads) |
-| `make -j 3 signoff` | the release run: both revisions from their sources to GDS with their hand-off (8 threads a stage), `signoff run --release` on each of the five configurations as soon as what it reads is built (the two engines side by side), then the project's own checks on both revisions in four lanes (4 h 01 min from a clean checkout, runs/release.rst; `SIGNOFF_CORES` sets the partitions' sign-off cores, 8 by default, and `SIGNOFF_CORES_TOP` each engine's, 7; `SIGNOFF_MODE=--record` writes the figures to runs/signoff.csv instead) |
+| `make -j 3 signoff` | the release run: both revisions from their sources to GDS with their hand-off (8 threads a stage), `signoff run --release` on each of the five configurations as soon as what it reads is built (the two engines side by side), then the project's own checks on both revisions in four lanes (2 h 29 min from a clean checkout of 3232bce, runs/release.rst; `SIGNOFF_CORES` sets the partitions' sign-off cores, 8 by default, and `SIGNOFF_CORES_TOP` each engine's, 7; `SIGNOFF_MODE=--record` writes the figures to runs/signoff.csv instead) |
 | `make top-place` | every level through synthesis and scan-stitched detailed placement |
 | `make tile-gds bank-gds`, `make tile-views bank-views` | a partition through the tree, hold repair, routing, the routed hold stage, fill and GDS; its abstract and one timing view a corner, with the derates and a 150 ps input edge |
 | `make top-gds`, `make top-fix` | the top through the same stages from the partitions' views, then its ECO on the routed block (14_fix), fill and GDS |
@@ -235,7 +246,11 @@ gates added to the arbitration loop, which is open (eco_gates below). Its
 sign-off was not one clean run from an empty folder: the partitions were
 built by a make at 9b435bc and the top by makes at cecea5c and 9b24c1e on
 the same inputs, and `make -j 3 signoff` at 6447224 reused them by their
-signatures (runs/release.rst, Release 1.0.1).
+signatures (runs/release.rst, Release 1.0.1). One `make -j 3 signoff` from
+an empty folder at commit 3232bce has since built the same design and
+flows, with the same figures: SIGNOFF PASS at every level of both
+revisions, the lock compared (runs/release.rst, Clean run of commit
+3232bce).
 
 RTL freeze: declared at commit 2fa3ae3; four changes followed, each for a
 report on a routed layout or a failing test (doc/spec.rst, "RTL freeze";
@@ -253,11 +268,11 @@ Closed:
 - `make handoff`: both revisions, 24 files and a manifest each, naming 6447224 (doc/integration.rst, Hand-off);
 - the engine GDS defines each cell once (flow/merge_gds.py, checked by flow/gds_cells.py where the top's GDS is built and before each hand-off manifest; make gds-cells-faults shows it failing on the old merge); drc and lvs pass on it at both engines;
 - `make signoff` installs the Debian packages and the klayout module that the release run calls where they are missing (`make install-tools`), then `make tools` checks every tool that it calls, before its first stage;
+- one `make -j 3 signoff` from an empty folder at commit 3232bce, on a machine without rumur: install-tools installed it, and both revisions of release 1.0.1's design were built in 2 h 29 min, SIGNOFF PASS at every level with the lock compared, every own check passing except eco-synth (open), the hand-off written (runs/release.rst, Clean run of commit 3232bce);
 - CI on a fresh clone in 536 s (ea4c623) at nice 19 beside the ECO engine's sign-off, and 693 s (cecea5c) beside the top's routing.
 
 Open (signoff/pending has each that is a miss, with its figure):
 - the ECO's size (signoff/pending eco_gates, so the ECO revision is not signed off against it): its synthesis adds 52 logic gates and 26 buffers to the arbiter (78 against the requirement's 60, make eco-synth), and its patch puts three gates where the plan reserved one, so it spends 50.7 and 23.8 ps of the 100 ps kept (loop table above). Three forms were tried (runs/eco_gates.rst): masking the requests adds 51 gates, but its layout patch adds 362 or 288 cells on the routed bank, over the 250 allowed, and four gate levels to the bank's grant, so the 78-gate form stays;
-- release 1.0.1 has not been built by one `make -j 3 signoff` from an empty folder;
 - the top's hold buffers (3,906; in release 1.0, 2,564 of its 4,206 sat on scan hops between clock leaves, runs/top_hold.rst; release 1.0.1's were not broken down by class): the job that cuts them (release 1.1) is deferred;
 - the arbiter is not fair within a round: a generator whose stall bit is high between its presentations can lose at every presentation until the others have used up most of their jobs. Four generators are counted from the models of two and three, not modelled, and whether result collection can stall a generator in that pattern is not known;
 - the stream inputs' hold buffers (1,146 in release 1.0), since their minimum delay outside stays at zero until the chip gives a figure;

@@ -18,6 +18,9 @@ engine's. It started at 17:31:54 UTC on 27 December and ended at 20:01:23,
 so it took 2 h 29 min, and make exited 0. Its first step,
 ``make install-tools``, installed rumur from Debian's packages; ``make
 tools`` then found its 16 commands, the klayout module and the platform.
+The run was made as root, so install-tools' path through ``sudo -n`` for
+another user was not run; ``make tools-negative`` runs only its failing
+path, with a package that cannot be installed.
 Only a CI rehearsal at nice 19 (17:33 to 17:41) shared the machine with it.
 
 The design, its bench and its flows are those of release 1.0.1 (ea4c623):

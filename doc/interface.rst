@@ -95,15 +95,22 @@ changes nothing else.
 
 act_tready is high only while a slot is LOADING, its slab is incomplete and
 the activation half that it would write is free. Between two slabs, with the
-next slot LOADING and its half free, act_tready stays low for 12 cycles
-after the last beat. While no layer reads the banks, it then falls only in
-two cases. In the 22 cycles from the one in which it rises for a slab, while
-the fill writer sets up the slab's layout, it is low for at most 13 cycles
-in all: with act_tvalid high in every cycle it falls once, nine beats in, for
-13 cycles (a slab of eight beats passes without a stall); with gaps in
-act_tvalid it falls after five to nine beats, in one or more shorter spells,
-or not at all. After those 22 cycles it falls only while the slab's last beat
-is missing and act_tvalid is low, and then it is high in every other cycle.
+next slot LOADING and its half free, act_tready stays low after the last beat
+for 12 cycles, or for 12 to 14 cycles if a layer read the banks while the
+slab streamed. A fill write that such a read refuses delays the writes after
+it. The fill writer keeps taking beats while at most three wait for their
+grants, so once the reads have ended, the delay left is at most two cycles,
+and the slab's last write, fill_done and the rise of act_tready for the next
+slab follow it by that much (specification, Fill writer timing). With the
+next slot LOADING, no layer runs in the slab's last cycles. While no layer
+reads the banks, act_tready then falls only in two cases. In the 22 cycles
+from the one in which it rises for a slab, while the fill writer sets up the
+slab's layout, it is low for at most 13 cycles in all: with act_tvalid high
+in every cycle it falls once, nine beats in, for 13 cycles (a slab of eight
+beats passes without a stall); with gaps in act_tvalid it falls after five
+to nine beats, in one or more shorter spells, or not at all. After those 22
+cycles it falls only while the slab's last beat is missing and act_tvalid is
+low, and then it is high in every other cycle.
 
 Weight stream
 -------------

@@ -261,7 +261,7 @@ Closed:
 - the specification, interface manual, review table, Murphi models and the reference model; the read wait is bounded by the round, at most 13,825 refusals in the base revision and 19,010 with the ECO at N = 256 (doc/spec.rst, Read wait), which make model checks with job ends at two and three generators (doc/model_check.rst);
 - the full-size RTL of all three levels; the top bench's twelve runs pass (16 of 16 items) and drive every input from the interface; the bank bench's twelve runs pass; mutants in release 1.0.1: tile 26 of 30, bank 30 of 30, top 28 of 30, and 17 to 19 of 20 control, every survivor listed in doc/verification.rst;
 - the deadlock of two STARTs against a half that the slot loaded first holds (CL-4): a START of a LOADING slot that shares a half with the other slot, loaded before it, is answered STATE while that slot has no start pending and is not running; +test=start_order and +test=limits fail on the RTL before the change and pass after (doc/verification.rst), in both revisions;
-- the interface manual states that both clocks run during a reset, the clock tolerance, the register port's acknowledge edges, how old a STATUS read is, the CORE_RESET answers, the act_tready gaps between and inside slabs (inside a slab for a source with gaps in act_tvalid too), the layer timing's reference points and the outcomes when requests meet (doc/interface.rst);
+- the interface manual states that both clocks run during a reset, the clock tolerance, the register port's acknowledge edges, how old a STATUS read is, the CORE_RESET answers, the act_tready gaps between and inside slabs (between slabs after a slab whose fill writes a layer's reads refused too, runs/stream_gaps.rst; inside a slab for a source with gaps in act_tvalid too), the layer timing's reference points and the outcomes when requests meet (doc/interface.rst);
 - the base revision: SIGNOFF PASS under `signoff run --release` at dce_tile, dce_bank and hadar_dce; make flat-SS and flat-FF pass, and so does every other own check of the base revision (interface, scan, scan-ports, clock, final-check, ir-share, four-state, model);
 - the functional ECO on the routed bank (eco/README.md): sign-off's frozen check counts 189 cells added and none moved against 250, 19 removed, 73 resized and 604 nets rerouted (the stage's own count is 189 added, 15 removed and 478 nets routed again, then 89 cells moved from RVT to LVT for setup); dce_bank_eco SIGNOFF PASS under `--release`; its arbiter proved against a reference written from the specification by k-induction (make eco-proof), and its specification closed where the review found it silent (doc/design_review.rst, ER-1 to ER-4);
 - the ECO engine (the base top and tiles with the ECO bank) on the top of release 1.0.1, its [frozen] table on that top's database: SIGNOFF PASS under `--release`; every own check of the ECO revision passes (flat, interface, scan, clock, final-check, ir-share, four-state, eco-proof), eco-synth aside;
